@@ -1,0 +1,157 @@
+==========================
+Zastrugi-DBA design review
+==========================
+
+The plan of Zastrugi-DBA was reviewed twice by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Every
+fault they could show is listed below with its fix and the test or run that
+covers it. Bench runs are named by their plusarg (``+test=NAME``). The
+Zastrugi-DBA design specification carries every fix.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Read, rotate, evaluate with merge, and write each took one cycle, and
+       the lane and SRAM registers that were also asked for stretched the
+       read-to-read interval to 5 to 7 cycles. Evaluation, merge, mask and
+       port muxing in one cycle came to about 55 gate levels against 22.
+     - serious
+     - Evaluation, merge and mask are separate stages. A search writes five
+       edges after its read, the next search reads four edges after it and
+       gets the pending span forwarded. Latency is 12 cycles.
+     - ``+test=workload``, ``+test=latency``, setup at SS in sign-off
+   * - An AHB write of an LLID's RTT landing between the intake's read and
+       write of that entry was undone while AHB saw OKAY, and two reports for
+       one LLID in adjacent cycles spent the same credit twice.
+     - serious
+     - Every LLID access goes through one read-modify-write pipeline, and an
+       access on an LLID in flight waits for its write-back.
+     - ``+test=config`` (collisions in every relative cycle),
+       ``+test=backpressure`` (back-to-back reports on one LLID)
+   * - With a 32 TQ guard and now = 6,440 the horizon wrapped into words 99
+       and 100, which clearing erased later, and an unsigned maximum chose a
+       start inside the lead time when now + LEAD wrapped past 2^32.
+     - serious
+     - The horizon ends by word w_now + 1023 less the guard, and every time
+       comparison is a signed 32-bit difference.
+     - ``+test=horizon`` (small guards, wrap of ``mpcp_time``) with the
+       overlap scoreboard
+   * - Every search started at now + LEAD, so with L = 128 and 6 lanes
+       request k needed ceil(k / 3) windows, and 30 grants took 255 cycles.
+     - serious
+     - Each channel keeps a first-free pointer that a grant written at it
+       advances, and the search starts at the latest of it and now + LEAD.
+     - ``+test=workload``
+   * - An either-channel 50G request had to finish a pass of channel 0, up to
+       a full sweep, before channel 1 could be compared.
+     - serious
+     - Every lane evaluates both channels side by side with a carried run
+       each, and the choice follows the merge.
+     - ``+test=channels`` (one channel full and the other free, both ways)
+   * - In staggered shift, a clock gate in group 3 fed from group 0 needed
+       about 930 ps of hold delay at SS, ``scan_in`` and ``scan_en`` reached
+       group 3 up to 375 ps before its clock, and ``scan_en`` was timed in no
+       mode.
+     - serious
+     - ``scan_en`` is retimed on the falling edge of group 3's clock and
+       drives every SE pin. Shift cuts scan-flop D pins and clock-gate enables
+       with a written reason. Chain heads in groups 1 to 3 get delay cells, and
+       a repair stage after the clock tree times shift.
+     - hold in shift at SS and FF, gate-level staggered shift simulation
+   * - The maps were never initialized. An all-ones start gave no fit for over
+       1,000 cycles, and a four-state run left ``gnt_valid`` unknown.
+     - serious
+     - After a core reset both maps are cleared and every LLID disabled, with
+       ``rpt_ready`` low and core accesses ending with ERROR until done.
+     - ``+test=resets``, gate-level simulation from all-ones and random
+       states, four-state reset simulation
+   * - In shift, the port registers of groups 0 and 3 sat 375 ps from the mean
+       clock arrival, beyond the 250 ps allowed, and a scanned stagger-select
+       flop would take scan data while shifting.
+     - serious
+     - The later groups' head and tail registers are listed as offsets with the
+       stagger as reason, and the clock-control flops are not scanned. The
+       claim that ``scan_en`` held by case analysis fails a check was not
+       taken, because its values differ between modes.
+     - clock and constraint checks in sign-off
+   * - Eight 16.72 x 84 um SRAMs with pins on one edge, in facing pairs with
+       5 um halos, needed 184 to 201 um against the 180 um planned.
+     - serious
+     - The SRAMs stand back to back, flush with the south edge, with
+       routing-only pin channels, and the intake logic sits above them. The
+       region widths were derived again.
+     - floorplan check script, first placed run
+   * - The 171-cycle sweep at 6 lanes had no goal, and the cell ceiling of
+       164,000 is twice the planned size.
+     - minor
+     - A sweep goal of 171 cycles is locked. The ceiling stays, because
+       synthesis settings alone move the count by half. The planned size is
+       reached through ``SEARCH_LANES`` and kept under 110,000 cells.
+     - ``+test=sweep``, cell count at the first synthesis
+   * - The IR analysis used the workload run's mean power, about a quarter of
+       its full-load power, because most of the run is configuration.
+     - serious
+     - The workload run marks its full-load window, and the power analysis is
+       limited to it. Shift has its own variant and run.
+     - ir check in both power variants
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With N = 6, word 0 granted up to bit 59 and L = 600, the fit starting
+       at quantum 60 was found in the second window while the first word's old
+       bits were gone, and words 0 and 8 needed two writes to bank 0.
+     - serious
+     - Grants are limited to 448 TQ (the sizer clamps and sets
+       STATUS.clipped), so a span covers at most 8 words, one per bank, written
+       at one edge. The merge keeps the old word in which a carried run
+       starts, interior words are written as all ones, and the previous span
+       is forwarded into the next search's first read.
+     - ``+test=horizon`` (long grants), overlap scoreboard in every run
+   * - With LEAD at 1,000 TQ and an RTT of 12,500 TQ, a search from now +
+       LEAD gave a start 11,500 TQ in the past, and a search from each
+       LLID's own RTT defeated the first-free pointer.
+     - serious
+     - The map holds arrival times and the start is arrival less RTT. One
+       LEAD serves every LLID, and software keeps it at or above the largest
+       RTT plus GATE delivery time.
+     - ``+test=horizon`` (unequal RTTs)
+   * - After a core reset the cleared map could book quanta that a grant
+       sent before the reset still held at its ONU, for up to 1.05 ms.
+     - serious
+     - After the clear, ``rpt_ready`` stays low until ``mpcp_time`` has
+       advanced 65,536 TQ (STATUS.quiet), so every earlier grant has passed.
+     - ``+test=resets``
+   * - In capture the SRAM outputs were unknown, so the bank muxes and
+       rotators could not be tested, and logic ending at SRAM inputs was not
+       observed.
+     - serious
+     - In ``scan_mode`` each SRAM wrapper's read data is its write data input.
+       The bypass mux is counted in the budgets of edges 3 and 9. The logic
+       that drives only SRAM addresses and enables stays unobserved.
+     - capture timing in sign-off, gate-level scan simulation
+   * - A bonded grant placed after channel 0's first-free pointer left a
+       30 TQ gap that no 60 TQ request could fill, so channel-0 requests
+       needed ever more windows and the interval rose above 4 cycles.
+     - serious
+     - Each channel keeps four resume entries by length class (1 to 63, 64 to
+       127, 128 to 255, 256 to 448 TQ). A single-channel request starts at the
+       latest one that applies to its length, and bonded and either requests
+       use the first-free pointers only.
+     - ``+test=workload`` (mixed lengths), ``+test=channels``
