@@ -1,0 +1,324 @@
+// Core configuration registers
+
+module zdba_regs
+  import zdba_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // access from the configuration crossing
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic [15:2]  cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_done,
+  output logic         cfg_err,
+  output logic [31:0]  cfg_rdata,
+
+  // LLID window to the intake
+  output logic         llid_cfg_valid,
+  input  logic         llid_cfg_ready,
+  output logic         llid_cfg_write,
+  output logic [10:0]  llid_cfg_llid,
+  output logic [1:0]   llid_cfg_word,
+  output logic [31:0]  llid_cfg_wdata,
+  input  logic         llid_cfg_done,
+  input  logic [31:0]  llid_cfg_rdata,
+
+  // map window to the timeline
+  output logic         map_rd_valid,
+  input  logic         map_rd_ready,
+  output logic         map_rd_channel,
+  output logic [9:0]   map_rd_word,
+  output logic         map_rd_half,
+  input  logic         map_rd_done,
+  input  logic [31:0]  map_rd_data,
+
+  // SLA profile lookup
+  input  logic [4:0]   profile_index,
+  output profile_t     profile,
+
+  // control and status
+  output logic         sched_enable,
+  output logic [15:0]  lead,
+  output logic [15:0]  horizon_guard,
+  input  logic         init_done,
+  input  logic         quiet,
+  input  logic         clipped,
+
+  // event pulses
+  input  logic         cnt_report,
+  input  logic         cnt_grant,
+  input  logic         cnt_nofit,
+  input  logic         cnt_dropped,
+  input  logic         cnt_noreq
+);
+
+  localparam logic [3:0] REG_CTRL = 4'h1;
+  localparam logic [3:0] REG_STATUS = 4'h2;
+  localparam logic [3:0] REG_LEAD = 4'h3;
+  localparam logic [3:0] REG_HORIZON_GUARD = 4'h4;
+  localparam logic [3:0] REG_CNT_REPORTS = 4'h5;
+  localparam logic [3:0] REG_CNT_GRANTS = 4'h6;
+  localparam logic [3:0] REG_CNT_NOFIT = 4'h7;
+  localparam logic [3:0] REG_CNT_DROPPED = 4'h8;
+  localparam logic [3:0] REG_CNT_NOREQ = 4'h9;
+
+  // Register each access from the crossing, so no core path starts at its held fabric flops.
+  logic        request_valid;
+  logic        request_write;
+  logic [15:2] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr;
+      request_wdata <= cfg_wdata;
+    end
+  end
+
+  // decode the word address
+  logic       hit_llid;
+  logic       hit_map;
+  logic       hit_profile;
+  logic       hit_low;
+  logic [3:0] low_index;
+  logic       low_writable;
+  logic       low_readable;
+  logic       access_error;
+
+  assign hit_llid = request_addr[15];
+  assign hit_map = request_addr[15:14] == 2'b01;
+  assign hit_profile = request_addr[15:8] == 8'h01;
+  assign hit_low = request_addr[15:6] == '0;
+  assign low_index = request_addr[5:2];
+
+  assign low_writable = low_index == REG_CTRL || low_index == REG_LEAD || low_index == REG_HORIZON_GUARD;
+  assign low_readable = low_index >= REG_CTRL && low_index <= REG_CNT_NOREQ;
+
+  always_comb begin
+    if (!init_done) begin
+      access_error = 1'b1;
+    end else if (hit_llid || hit_profile) begin
+      access_error = 1'b0;
+    end else if (hit_map) begin
+      access_error = request_write;
+    end else if (hit_low) begin
+      access_error = request_write ? !low_writable : !low_readable;
+    end else begin
+      access_error = 1'b1;
+    end
+  end
+
+  // registers
+  logic [15:0] assured_rate [32];
+  logic [15:0] peak_rate [32];
+  logic [19:0] max_grant [32];
+  logic [7:0]  guard [32];
+  logic        clipped_seen;
+  logic [31:0] count_reports;
+  logic [31:0] count_grants;
+  logic [31:0] count_nofit;
+  logic [31:0] count_dropped;
+  logic [31:0] count_noreq;
+
+  logic        local_access;
+  logic        local_write;
+  logic [4:0]  profile_sel;
+
+  assign local_access = request_valid && !access_error && !hit_llid && !hit_map;
+  assign local_write = local_access && request_write;
+  assign profile_sel = request_addr[7:3];
+
+  // profile table
+  for (genvar p = 0; p < 32; p++) begin : g_profile
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        assured_rate[p] <= '0;
+        peak_rate[p] <= '0;
+        max_grant[p] <= '0;
+        guard[p] <= '0;
+      end else if (local_write && hit_profile && profile_sel == 5'(p)) begin
+        if (request_addr[2]) begin
+          max_grant[p] <= request_wdata[19:0];
+          guard[p] <= request_wdata[27:20];
+        end else begin
+          assured_rate[p] <= request_wdata[15:0];
+          peak_rate[p] <= request_wdata[31:16];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    profile.assured_rate = assured_rate[profile_index];
+    profile.peak_rate = peak_rate[profile_index];
+    profile.max_grant = max_grant[profile_index];
+    profile.guard = guard[profile_index];
+  end
+
+  // control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sched_enable <= 1'b1;
+      lead <= 16'd2048;
+      horizon_guard <= 16'd64;
+    end else if (local_write && hit_low) begin
+      if (low_index == REG_CTRL) begin
+        sched_enable <= request_wdata[0];
+      end
+      if (low_index == REG_LEAD) begin
+        lead <= request_wdata[15:0];
+      end
+      if (low_index == REG_HORIZON_GUARD) begin
+        horizon_guard <= request_wdata[15:0];
+      end
+    end
+  end
+
+  // A clip in the same cycle as the clearing write stays set, so no event is lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clipped_seen <= 1'b0;
+    end else if (clipped) begin
+      clipped_seen <= 1'b1;
+    end else if (local_write && hit_low && low_index == REG_CTRL && request_wdata[8]) begin
+      clipped_seen <= 1'b0;
+    end
+  end
+
+  // event counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_reports <= '0;
+      count_grants <= '0;
+      count_nofit <= '0;
+      count_dropped <= '0;
+      count_noreq <= '0;
+    end else begin
+      if (cnt_report) begin
+        count_reports <= count_reports + 32'd1;
+      end
+      if (cnt_grant) begin
+        count_grants <= count_grants + 32'd1;
+      end
+      if (cnt_nofit) begin
+        count_nofit <= count_nofit + 32'd1;
+      end
+      if (cnt_dropped) begin
+        count_dropped <= count_dropped + 32'd1;
+      end
+      if (cnt_noreq) begin
+        count_noreq <= count_noreq + 32'd1;
+      end
+    end
+  end
+
+  // local read data
+  logic [31:0] local_rdata;
+  logic [4:0]  read_profile;
+
+  assign read_profile = request_addr[7:3];
+
+  always_comb begin
+    local_rdata = '0;
+    if (hit_profile) begin
+      if (request_addr[2]) begin
+        local_rdata = {4'd0, guard[read_profile], max_grant[read_profile]};
+      end else begin
+        local_rdata = {peak_rate[read_profile], assured_rate[read_profile]};
+      end
+    end else begin
+      case (low_index)
+        REG_CTRL: local_rdata = {31'd0, sched_enable};
+        REG_STATUS: local_rdata = {29'd0, clipped_seen, quiet, init_done};
+        REG_LEAD: local_rdata = {16'd0, lead};
+        REG_HORIZON_GUARD: local_rdata = {16'd0, horizon_guard};
+        REG_CNT_REPORTS: local_rdata = count_reports;
+        REG_CNT_GRANTS: local_rdata = count_grants;
+        REG_CNT_NOFIT: local_rdata = count_nofit;
+        REG_CNT_DROPPED: local_rdata = count_dropped;
+        REG_CNT_NOREQ: local_rdata = count_noreq;
+        default: local_rdata = '0;
+      endcase
+    end
+  end
+
+  // forward window accesses
+  logic llid_wait;
+  logic map_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llid_cfg_valid <= 1'b0;
+      llid_wait <= 1'b0;
+      map_rd_valid <= 1'b0;
+      map_wait <= 1'b0;
+    end else begin
+      if (request_valid && !access_error && hit_llid) begin
+        llid_cfg_valid <= 1'b1;
+        llid_wait <= 1'b1;
+      end else begin
+        if (llid_cfg_ready) begin
+          llid_cfg_valid <= 1'b0;
+        end
+        if (llid_cfg_done) begin
+          llid_wait <= 1'b0;
+        end
+      end
+      if (request_valid && !access_error && hit_map) begin
+        map_rd_valid <= 1'b1;
+        map_wait <= 1'b1;
+      end else begin
+        if (map_rd_ready) begin
+          map_rd_valid <= 1'b0;
+        end
+        if (map_rd_done) begin
+          map_wait <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign llid_cfg_write = request_write;
+  assign llid_cfg_llid = request_addr[14:4];
+  assign llid_cfg_word = request_addr[3:2];
+  assign llid_cfg_wdata = request_wdata;
+
+  assign map_rd_channel = request_addr[13];
+  assign map_rd_word = request_addr[12:3];
+  assign map_rd_half = request_addr[2];
+
+  // respond to the crossing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+      cfg_err <= 1'b0;
+    end else begin
+      cfg_done <= (request_valid && (access_error || local_access)) || (llid_wait && llid_cfg_done) || (map_wait && map_rd_done);
+      cfg_err <= request_valid && access_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid && local_access) begin
+      cfg_rdata <= local_rdata;
+    end else if (llid_wait && llid_cfg_done) begin
+      cfg_rdata <= llid_cfg_rdata;
+    end else if (map_wait && map_rd_done) begin
+      cfg_rdata <= map_rd_data;
+    end else if (request_valid && access_error) begin
+      cfg_rdata <= '0;
+    end
+  end
+
+endmodule
