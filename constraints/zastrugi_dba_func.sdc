@@ -1,0 +1,22 @@
+# Zastrugi-DBA functional mode
+
+set here [file dirname [info script]]
+source [file join $here zastrugi_dba_func_clocks.sdc]
+
+# The scan clock still reaches the two retiming flops of the clock block, which
+# are not scanned. Both hold constants in this mode.
+source [file join $here zastrugi_dba_test_clock.sdc]
+
+# Scan is off in functional mode
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Chain heads take scan_in only while SE is 1, and SE is 0 here. The pins are
+# held so that the unconditional SI check of the scan flops is not timed.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source [file join $here zastrugi_dba_boundary.sdc]
+source [file join $here zastrugi_dba_core_ports.sdc]
+source [file join $here zastrugi_dba_fab_ports.sdc]
+source [file join $here zastrugi_dba_crossings.sdc]
+source [file join $here zastrugi_dba_resets.sdc]
