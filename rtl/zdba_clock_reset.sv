@@ -152,8 +152,20 @@ module zdba_clock_reset (
     .q(fab_rst_n_synced)
   );
 
-  // Bypass the synchronizers in scan_mode so that the tester drives the resets
-  assign core_rst_n_sync = scan_mode ? core_rst_n : core_rst_n_synced;
-  assign fab_rst_n_sync = scan_mode ? fab_rst_n : fab_rst_n_synced;
+  // Bypass the synchronizers in scan_mode so that the tester drives the resets.
+  // Kit-cell muxes keep synthesis from merging the pin into the functional reset.
+  zdba_clock_mux u_core_rst_bypass (
+    .a(core_rst_n_synced),
+    .b(core_rst_n),
+    .sel(scan_mode),
+    .y(core_rst_n_sync)
+  );
+
+  zdba_clock_mux u_fab_rst_bypass (
+    .a(fab_rst_n_synced),
+    .b(fab_rst_n),
+    .sel(scan_mode),
+    .y(fab_rst_n_sync)
+  );
 
 endmodule

@@ -125,8 +125,19 @@ module zdba_intake
     end
   end
 
+  // Register the quiet flag, since the fabric side synchronizes it
+  logic quiet_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= init_done_q && !quiet_over;
+    end
+  end
+
   assign init_done = init_done_q;
-  assign quiet = init_done_q && !quiet_over;
+  assign quiet = quiet_q;
 
   // pipeline registers
 
