@@ -40,7 +40,7 @@ module zdba_intake
   input  logic [19:0]  refund_bytes,
   input  logic         refund_assured,
 
-  // stage 5 values for the sizer's first stage
+  // stage 6 values for the sizer's codeword stage
   output logic [19:0]  stage5_bytes,
   output logic [2:0]   stage5_mode,
   output logic [12:0]  stage5_overhead,
@@ -160,23 +160,21 @@ module zdba_intake
   logic [21:0] s3_amount;
   logic [31:0] s3_stamp;
   llid_entry_t s3_entry;
-  logic        s3_active;
-  logic [15:0] s3_elapsed;
-  profile_t    s3_profile;
 
   logic        s4_valid;
   logic [1:0]  s4_kind;
   logic [10:0] s4_llid;
   logic [1:0]  s4_word;
+  logic        s4_assured;
+  logic [19:0] s4_refund;
   logic [31:0] s4_stamp;
   llid_entry_t s4_entry;
   logic        s4_active;
+  logic [15:0] s4_elapsed;
   logic [19:0] s4_request;
-  logic [23:0] s4_accrue_assured_high;
-  logic [15:0] s4_accrue_assured_low;
-  logic [23:0] s4_accrue_peak_high;
-  logic [15:0] s4_accrue_peak_low;
-  logic [12:0] s4_overhead;
+  logic [15:0] s4_assured_rate;
+  logic [15:0] s4_peak_rate;
+  logic [7:0]  s4_guard;
 
   logic        s5_valid;
   logic [1:0]  s5_kind;
@@ -185,36 +183,53 @@ module zdba_intake
   logic [31:0] s5_stamp;
   llid_entry_t s5_entry;
   logic        s5_active;
-  logic [19:0] s5_grant;
-  logic        s5_zero;
+  logic [19:0] s5_request;
+  logic [23:0] s5_accrue_assured_high;
+  logic [15:0] s5_accrue_assured_low;
+  logic [23:0] s5_accrue_peak_high;
+  logic [15:0] s5_accrue_peak_low;
   logic [12:0] s5_overhead;
 
   logic        s6_valid;
   logic [1:0]  s6_kind;
   logic [10:0] s6_llid;
-  logic        s6_write;
-  logic [127:0] s6_wdata;
-  logic        s6_request;
-  logic        s6_assured;
-  logic [19:0] s6_grant;
+  logic [1:0]  s6_word;
   logic [31:0] s6_stamp;
+  llid_entry_t s6_entry;
+  logic        s6_active;
+  logic [19:0] s6_grant;
+  logic        s6_zero;
+  logic [12:0] s6_overhead;
+
+  logic        s7_valid;
+  logic [1:0]  s7_kind;
+  logic [10:0] s7_llid;
+  logic        s7_write;
+  logic [127:0] s7_wdata;
+  logic        s7_request;
+  logic        s7_assured;
+  logic [19:0] s7_grant;
+  logic [31:0] s7_stamp;
 
   // stall stage 1 on hazards
 
-  logic s1_hazard;
-  logic s1_conflict;
-  logic s1_go;
-  logic s1_load;
+  logic [7:2] same_llid;
+  logic       s1_hazard;
+  logic       s1_conflict;
+  logic       s1_go;
+  logic       s1_load;
 
   // Hold an access while its LLID is anywhere before the write-back, so it reads the updated entry.
-  assign s1_hazard = (s2_valid && s2_llid == s1.llid)
-                  || (s3_valid && s3_llid == s1.llid)
-                  || (s4_valid && s4_llid == s1.llid)
-                  || (s5_valid && s5_llid == s1.llid)
-                  || (s6_valid && s6_llid == s1.llid);
+  assign same_llid[2] = s2_valid && s2_llid == s1.llid;
+  assign same_llid[3] = s3_valid && s3_llid == s1.llid;
+  assign same_llid[4] = s4_valid && s4_llid == s1.llid;
+  assign same_llid[5] = s5_valid && s5_llid == s1.llid;
+  assign same_llid[6] = s6_valid && s6_llid == s1.llid;
+  assign same_llid[7] = s7_valid && s7_llid == s1.llid;
+  assign s1_hazard = |same_llid;
 
-  // The bank port is taken by the stage 6 write at this edge.
-  assign s1_conflict = s6_valid && s6_write && s6_llid[2:0] == s1.llid[2:0];
+  // The bank port is taken by the stage 7 write at this edge.
+  assign s1_conflict = s7_valid && s7_write && s7_llid[2:0] == s1.llid[2:0];
 
   assign s1_go = s1_valid && !s1_hazard && !s1_conflict;
   assign s1_load = clear_done && (!s1_valid || s1_go);
@@ -238,7 +253,7 @@ module zdba_intake
   logic [3:0]  in_flight;
   logic [3:0]  in_flight_next;
   logic [4:0]  room_needed;
-  logic        s6_leaving_report;
+  logic        report_leaving;
   access_t     s1_next;
 
   assign accepted = rpt_valid && rpt_ready_q;
@@ -329,9 +344,9 @@ module zdba_intake
     end
   end
 
-  // count reports from the skid buffer to stage 6
-  assign s6_leaving_report = s6_valid && s6_kind == KIND_REPORT;
-  assign in_flight_next = in_flight + {3'd0, accepted} - {3'd0, s6_leaving_report};
+  // count reports from the skid buffer to stage 7
+  assign report_leaving = s7_valid && s7_kind == KIND_REPORT;
+  assign in_flight_next = in_flight + {3'd0, accepted} - {3'd0, report_leaving};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,34 +398,14 @@ module zdba_intake
     .rd_en     (s1_go),
     .rd_llid   (s1.llid),
     .rd_data   (store_rdata),
-    .wr_en     (s6_valid && s6_write),
-    .wr_llid   (s6_llid),
-    .wr_data   (s6_wdata),
+    .wr_en     (s7_valid && s7_write),
+    .wr_llid   (s7_llid),
+    .wr_data   (s7_wdata),
     .clear_en  (!clear_done),
     .clear_row (clear_count[7:0])
   );
 
-  // stage 3: register entry, elapsed time and profile
-
-  llid_entry_t read_entry;
-  logic [23:0] elapsed_raw;
-  logic [15:0] elapsed;
-
-  assign read_entry = store_rdata;
-  assign profile_index = read_entry.profile;
-
-  // Treat a report older than the last update as no elapsed time.
-  assign elapsed_raw = s2_stamp[23:0] - read_entry.last_time;
-
-  always_comb begin
-    if (elapsed_raw[23]) begin
-      elapsed = '0;
-    end else if (elapsed_raw[22:16] != '0) begin
-      elapsed = 16'hFFFF;
-    end else begin
-      elapsed = elapsed_raw[15:0];
-    end
-  end
+  // stage 3: register the raw entry
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,11 +423,12 @@ module zdba_intake
       s3_assured <= s2_assured;
       s3_amount <= s2_amount;
       s3_stamp <= s2_stamp;
-      s3_entry <= read_entry;
-      s3_active <= read_entry.enable && read_entry.mode[2:1] != 2'b11;
-      s3_elapsed <= elapsed;
-      s3_profile <= profile;
     end
+  end
+
+  // Load the entry on every edge without an enable. The SRAM output arrives late across the store, so nothing but the bank mux sits before this register.
+  always_ff @(posedge clk) begin
+    s3_entry <= store_rdata;
   end
 
   // return configuration reads from stage 3
@@ -447,44 +443,28 @@ module zdba_intake
     endcase
   end
 
-  // stage 4: multiply out the accrual
+  // stage 4: profile, elapsed time and request limit
 
-  // Split each rate into bytes, so two short products replace one long one. (E * r) >> 8 equals
-  // E * r[15:8] + ((E * r[7:0]) >> 8) exactly, and stage 5 adds the two parts into the credit.
-  logic [23:0] product_assured_high;
-  logic [23:0] product_assured_low;
-  logic [23:0] product_peak_high;
-  logic [23:0] product_peak_low;
+  logic [23:0] elapsed_raw;
+  logic [15:0] elapsed;
   logic [19:0] request_limited;
-  logic [23:0] accrue_assured_high;
-  logic [15:0] accrue_assured_low;
-  logic [23:0] accrue_peak_high;
-  logic [15:0] accrue_peak_low;
 
-  assign product_assured_high = s3_elapsed * s3_profile.assured_rate[15:8];
-  assign product_assured_low = s3_elapsed * s3_profile.assured_rate[7:0];
-  assign product_peak_high = s3_elapsed * s3_profile.peak_rate[15:8];
-  assign product_peak_low = s3_elapsed * s3_profile.peak_rate[7:0];
+  assign profile_index = s3_entry.profile;
 
-  assign request_limited = s3_amount > 22'(s3_profile.max_grant) ? s3_profile.max_grant : s3_amount[19:0];
+  // Treat a report older than the last update as no elapsed time.
+  assign elapsed_raw = s3_stamp[23:0] - s3_entry.last_time;
 
-  // Add the refund in place of the accrual. A configuration access adds nothing, so stage 5 passes the credits unchanged.
   always_comb begin
-    accrue_assured_high = '0;
-    accrue_assured_low = '0;
-    accrue_peak_high = '0;
-    accrue_peak_low = '0;
-    if (s3_kind == KIND_REPORT) begin
-      accrue_assured_high = product_assured_high;
-      accrue_assured_low = product_assured_low[23:8];
-      accrue_peak_high = product_peak_high;
-      accrue_peak_low = product_peak_low[23:8];
-    end
-    if (s3_kind == KIND_REFUND) begin
-      accrue_assured_high = s3_assured ? 24'(s3_amount[19:0]) : '0;
-      accrue_peak_high = 24'(s3_amount[19:0]);
+    if (elapsed_raw[23]) begin
+      elapsed = '0;
+    end else if (elapsed_raw[22:16] != '0) begin
+      elapsed = 16'hFFFF;
+    end else begin
+      elapsed = elapsed_raw[15:0];
     end
   end
+
+  assign request_limited = s3_amount > 22'(profile.max_grant) ? profile.max_grant : s3_amount[19:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,48 +479,53 @@ module zdba_intake
       s4_kind <= s3_kind;
       s4_llid <= s3_llid;
       s4_word <= s3_word;
+      s4_assured <= s3_assured;
+      s4_refund <= s3_amount[19:0];
       s4_stamp <= s3_stamp;
       s4_entry <= s3_entry;
-      s4_active <= s3_active;
+      s4_active <= s3_entry.enable && s3_entry.mode[2:1] != 2'b11;
+      s4_elapsed <= elapsed;
       s4_request <= request_limited;
-      s4_accrue_assured_high <= accrue_assured_high;
-      s4_accrue_assured_low <= accrue_assured_low;
-      s4_accrue_peak_high <= accrue_peak_high;
-      s4_accrue_peak_low <= accrue_peak_low;
-      s4_overhead <= 13'(s3_entry.laser_on) + 13'(s3_entry.laser_off) + 13'(s3_entry.sync_time) + 13'(s3_profile.guard);
+      s4_assured_rate <= profile.assured_rate;
+      s4_peak_rate <= profile.peak_rate;
+      s4_guard <= profile.guard;
     end
   end
 
-  // stage 5: accrue credits, size the grant
+  // stage 5: multiply out the accrual
 
-  logic [24:0] sum_assured;
-  logic [24:0] sum_peak;
-  logic [25:0] peak_margin;
-  logic        peak_short;
-  logic        nothing_to_grant;
-  logic [19:0] credit_assured;
-  logic [19:0] credit_peak;
-  logic [19:0] grant;
-  llid_entry_t accrued_entry;
+  // Split each rate into bytes, so two short products replace one long one. (E * r) >> 8 equals
+  // E * r[15:8] + ((E * r[7:0]) >> 8) exactly, and stage 6 adds the two parts into the credit.
+  logic [23:0] product_assured_high;
+  logic [23:0] product_assured_low;
+  logic [23:0] product_peak_high;
+  logic [23:0] product_peak_low;
+  logic [23:0] accrue_assured_high;
+  logic [15:0] accrue_assured_low;
+  logic [23:0] accrue_peak_high;
+  logic [15:0] accrue_peak_low;
 
-  assign sum_assured = 25'(s4_entry.assured_credit) + 25'(s4_accrue_assured_high) + 25'(s4_accrue_assured_low);
-  assign sum_peak = 25'(s4_entry.peak_credit) + 25'(s4_accrue_peak_high) + 25'(s4_accrue_peak_low);
+  assign product_assured_high = s4_elapsed * s4_assured_rate[15:8];
+  assign product_assured_low = s4_elapsed * s4_assured_rate[7:0];
+  assign product_peak_high = s4_elapsed * s4_peak_rate[15:8];
+  assign product_peak_low = s4_elapsed * s4_peak_rate[7:0];
 
-  assign credit_assured = sum_assured[24:20] != '0 ? CREDIT_MAX : sum_assured[19:0];
-  assign credit_peak = sum_peak[24:20] != '0 ? CREDIT_MAX : sum_peak[19:0];
-
-  // Compare the peak credit with the request beside its sum rather than behind it. A short credit never saturates.
-  assign peak_margin = 26'(s4_entry.peak_credit) + 26'(s4_accrue_peak_high) + 26'(s4_accrue_peak_low) - 26'(s4_request);
-  assign peak_short = peak_margin[25];
-  assign grant = peak_short ? sum_peak[19:0] : s4_request;
-
-  assign nothing_to_grant = s4_request == '0
-                         || (s4_entry.peak_credit == '0 && s4_accrue_peak_high == '0 && s4_accrue_peak_low == '0);
-
+  // Add the refund in place of the accrual. A configuration access adds nothing, so stage 6 passes the credits unchanged.
   always_comb begin
-    accrued_entry = s4_entry;
-    accrued_entry.assured_credit = credit_assured;
-    accrued_entry.peak_credit = credit_peak;
+    accrue_assured_high = '0;
+    accrue_assured_low = '0;
+    accrue_peak_high = '0;
+    accrue_peak_low = '0;
+    if (s4_kind == KIND_REPORT) begin
+      accrue_assured_high = product_assured_high;
+      accrue_assured_low = product_assured_low[23:8];
+      accrue_peak_high = product_peak_high;
+      accrue_peak_low = product_peak_low[23:8];
+    end
+    if (s4_kind == KIND_REFUND) begin
+      accrue_assured_high = s4_assured ? 24'(s4_refund) : '0;
+      accrue_peak_high = 24'(s4_refund);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -557,19 +542,76 @@ module zdba_intake
       s5_llid <= s4_llid;
       s5_word <= s4_word;
       s5_stamp <= s4_stamp;
-      s5_entry <= accrued_entry;
+      s5_entry <= s4_entry;
       s5_active <= s4_active;
-      s5_grant <= grant;
-      s5_zero <= nothing_to_grant;
-      s5_overhead <= s4_overhead;
+      s5_request <= s4_request;
+      s5_accrue_assured_high <= accrue_assured_high;
+      s5_accrue_assured_low <= accrue_assured_low;
+      s5_accrue_peak_high <= accrue_peak_high;
+      s5_accrue_peak_low <= accrue_peak_low;
+      s5_overhead <= 13'(s4_entry.laser_on) + 13'(s4_entry.laser_off) + 13'(s4_entry.sync_time) + 13'(s4_guard);
     end
   end
 
-  assign stage5_bytes = s5_grant;
-  assign stage5_mode = s5_entry.mode;
-  assign stage5_overhead = s5_overhead;
+  // stage 6: accrue credits, size the grant
 
-  // stage 6: spend credits, build the write-back
+  logic [24:0] sum_assured;
+  logic [24:0] sum_peak;
+  logic [25:0] peak_margin;
+  logic        peak_short;
+  logic        nothing_to_grant;
+  logic [19:0] credit_assured;
+  logic [19:0] credit_peak;
+  logic [19:0] grant;
+  llid_entry_t accrued_entry;
+
+  assign sum_assured = 25'(s5_entry.assured_credit) + 25'(s5_accrue_assured_high) + 25'(s5_accrue_assured_low);
+  assign sum_peak = 25'(s5_entry.peak_credit) + 25'(s5_accrue_peak_high) + 25'(s5_accrue_peak_low);
+
+  assign credit_assured = sum_assured[24:20] != '0 ? CREDIT_MAX : sum_assured[19:0];
+  assign credit_peak = sum_peak[24:20] != '0 ? CREDIT_MAX : sum_peak[19:0];
+
+  // Compare the peak credit with the request beside its sum rather than behind it. A short credit never saturates.
+  assign peak_margin = 26'(s5_entry.peak_credit) + 26'(s5_accrue_peak_high) + 26'(s5_accrue_peak_low) - 26'(s5_request);
+  assign peak_short = peak_margin[25];
+  assign grant = peak_short ? sum_peak[19:0] : s5_request;
+
+  assign nothing_to_grant = s5_request == '0
+                         || (s5_entry.peak_credit == '0 && s5_accrue_peak_high == '0 && s5_accrue_peak_low == '0);
+
+  always_comb begin
+    accrued_entry = s5_entry;
+    accrued_entry.assured_credit = credit_assured;
+    accrued_entry.peak_credit = credit_peak;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_kind <= s5_kind;
+      s6_llid <= s5_llid;
+      s6_word <= s5_word;
+      s6_stamp <= s5_stamp;
+      s6_entry <= accrued_entry;
+      s6_active <= s5_active;
+      s6_grant <= grant;
+      s6_zero <= nothing_to_grant;
+      s6_overhead <= s5_overhead;
+    end
+  end
+
+  assign stage5_bytes = s6_grant;
+  assign stage5_mode = s6_entry.mode;
+  assign stage5_overhead = s6_overhead;
+
+  // stage 7: spend credits, build the write-back
 
   logic [20:0] assured_left;
   logic        spend_assured;
@@ -579,30 +621,30 @@ module zdba_intake
   logic [127:0] write_data;
 
   // take the assured decision from the borrow of the subtraction
-  assign assured_left = {1'b0, s5_entry.assured_credit} - {1'b0, s5_grant};
+  assign assured_left = {1'b0, s6_entry.assured_credit} - {1'b0, s6_grant};
   assign spend_assured = !assured_left[20];
 
   always_comb begin
-    spent_entry = s5_entry;
-    spent_entry.peak_credit = s5_entry.peak_credit - s5_grant;
+    spent_entry = s6_entry;
+    spent_entry.peak_credit = s6_entry.peak_credit - s6_grant;
     spent_entry.assured_credit = spend_assured ? assured_left[19:0] : '0;
-    spent_entry.last_time = s5_stamp[23:0];
+    spent_entry.last_time = s6_stamp[23:0];
   end
 
   // force the reserved bits of a configuration word to zero
   always_comb begin
-    cfg_word = s5_stamp;
-    if (s5_word == 2'd0) begin
+    cfg_word = s6_stamp;
+    if (s6_word == 2'd0) begin
       cfg_word[15:9] = '0;
     end
-    if (s5_word == 2'd1) begin
+    if (s6_word == 2'd1) begin
       cfg_word[31:28] = '0;
     end
   end
 
   always_comb begin
-    merged_entry = s5_entry;
-    case (s5_word)
+    merged_entry = s6_entry;
+    case (s6_word)
       2'd0: merged_entry[31:0] = cfg_word;
       2'd1: merged_entry[63:32] = cfg_word;
       2'd2: merged_entry[95:64] = cfg_word;
@@ -611,47 +653,47 @@ module zdba_intake
   end
 
   always_comb begin
-    case (s5_kind)
+    case (s6_kind)
       KIND_REPORT: write_data = spent_entry;
       KIND_WRITE: write_data = merged_entry;
-      default: write_data = s5_entry;
+      default: write_data = s6_entry;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s6_valid <= 1'b0;
-      s6_request <= 1'b0;
+      s7_valid <= 1'b0;
+      s7_request <= 1'b0;
     end else begin
-      s6_valid <= s5_valid;
-      s6_request <= s5_valid && s5_kind == KIND_REPORT && s5_active && !s5_zero;
+      s7_valid <= s6_valid;
+      s7_request <= s6_valid && s6_kind == KIND_REPORT && s6_active && !s6_zero;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      s6_kind <= s5_kind;
-      s6_llid <= s5_llid;
-      s6_write <= s5_kind == KIND_WRITE || s5_kind == KIND_REFUND || (s5_kind == KIND_REPORT && s5_active);
-      s6_wdata <= write_data;
-      s6_assured <= spend_assured;
-      s6_grant <= s5_grant;
-      s6_stamp <= s5_stamp;
+    if (s6_valid) begin
+      s7_kind <= s6_kind;
+      s7_llid <= s6_llid;
+      s7_write <= s6_kind == KIND_WRITE || s6_kind == KIND_REFUND || (s6_kind == KIND_REPORT && s6_active);
+      s7_wdata <= write_data;
+      s7_assured <= spend_assured;
+      s7_grant <= s6_grant;
+      s7_stamp <= s6_stamp;
     end
   end
 
   // drive the sizing request
-  llid_entry_t s6_entry;
+  llid_entry_t s7_entry;
 
-  assign s6_entry = s6_wdata;
+  assign s7_entry = s7_wdata;
 
-  assign sz_valid = s6_request;
-  assign sz_llid = s6_llid;
-  assign sz_bytes = s6_grant;
-  assign sz_mode = s6_entry.mode;
-  assign sz_rtt = s6_entry.rtt;
-  assign sz_assured = s6_assured;
-  assign sz_timestamp = s6_stamp;
+  assign sz_valid = s7_request;
+  assign sz_llid = s7_llid;
+  assign sz_bytes = s7_grant;
+  assign sz_mode = s7_entry.mode;
+  assign sz_rtt = s7_entry.rtt;
+  assign sz_assured = s7_assured;
+  assign sz_timestamp = s7_stamp;
 
   // pulse the event counters
 
@@ -663,8 +705,8 @@ module zdba_intake
       cnt_nofit <= 1'b0;
     end else begin
       cnt_report <= accepted;
-      cnt_dropped <= s5_valid && s5_kind == KIND_REPORT && !s5_active;
-      cnt_noreq <= s5_valid && s5_kind == KIND_REPORT && s5_active && s5_zero;
+      cnt_dropped <= s6_valid && s6_kind == KIND_REPORT && !s6_active;
+      cnt_noreq <= s6_valid && s6_kind == KIND_REPORT && s6_active && s6_zero;
       cnt_nofit <= refund_valid && !refund_held;
     end
   end

@@ -17,7 +17,7 @@ module zdba_llid_store (
 );
 
   logic [127:0] bank_rdata [8];
-  logic [2:0]   rd_bank;
+  logic [7:0]   rd_select;
 
   // bank ports
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -58,10 +58,16 @@ module zdba_llid_store (
   // remember the bank being read
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      rd_bank <= rd_llid[2:0];
+      rd_select <= 8'd1 << rd_llid[2:0];
     end
   end
 
-  assign rd_data = bank_rdata[rd_bank];
+  // Select the read word with a one-hot AND-OR. The bank outputs arrive late from across the store, so the mux is kept two levels deep.
+  always_comb begin
+    rd_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      rd_data = rd_data | (bank_rdata[b] & {128{rd_select[b]}});
+    end
+  end
 
 endmodule

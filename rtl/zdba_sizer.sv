@@ -6,7 +6,7 @@ module zdba_sizer
   input  logic         clk,
   input  logic         rst_n,
 
-  // stage 5 values from the intake
+  // stage 6 values from the intake
   input  logic [19:0]  stage5_bytes,
   input  logic [2:0]   stage5_mode,
   input  logic [12:0]  stage5_overhead,
@@ -42,7 +42,7 @@ module zdba_sizer
 
   localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
 
-  // stage 6: count codewords
+  // stage 7: count codewords
 
   logic [27:0] scaled_10g;
   logic [33:0] scaled_ldpc;
@@ -60,7 +60,7 @@ module zdba_sizer
   assign codewords_10g = stage5_bytes > 20'(N_MAX * K_10G) ? 6'(N_MAX) : scaled_10g[27:22];
   assign codewords_ldpc = stage5_bytes > 20'(N_MAX * K_LDPC) ? 6'(N_MAX) : scaled_ldpc[33:28];
 
-  // Keep the room left under the longest burst, so stage 7 compares in parallel with its sum.
+  // Keep the room left under the longest burst, so stage 8 compares in parallel with its sum.
   always_ff @(posedge clk) begin
     codewords <= stage5_mode == MODE_10G_CH0 ? codewords_10g : codewords_ldpc;
     overhead <= stage5_overhead[8:0];
@@ -68,7 +68,7 @@ module zdba_sizer
     headroom <= 9'(MAX_LEN_TQ) - stage5_overhead[8:0];
   end
 
-  // stage 7: add up the burst length
+  // stage 8: add up the burst length
 
   logic [11:0] data_10g;
   logic [11:0] data_single;
