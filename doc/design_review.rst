@@ -26,7 +26,8 @@ First review
      - serious
      - Evaluation, merge and mask are separate stages. A search writes five
        edges after its read, the next search reads four edges after it and
-       gets the pending span forwarded. Latency is 12 cycles.
+       gets the pending span forwarded. Latency was planned at 12 cycles and
+       is now 13 (see Later findings).
      - ``+test=workload``, ``+test=latency``, setup at SS in sign-off
    * - An AHB write of an LLID's RTT landing between the intake's read and
        write of that entry was undone while AHB saw OKAY, and two reports for
@@ -143,7 +144,7 @@ Second review
        observed.
      - serious
      - In ``scan_mode`` each SRAM wrapper's read data is its write data input.
-       The bypass mux is counted in the budgets of edges 3 and 9. The logic
+       The bypass mux is counted in the budgets of edges 3 and 10. The logic
        that drives only SRAM addresses and enables stays unobserved.
      - capture timing in sign-off, gate-level scan simulation
    * - A bonded grant placed after channel 0's first-free pointer left a

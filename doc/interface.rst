@@ -507,7 +507,11 @@ disabled until you set it up again.
 
 During a fabric reset the AHB master is expected to be in reset too. A transfer
 presented then is ignored. A write has no effect, and the read data is not
-valid. After a fabric reset ends, FAB_STATUS can be read at once, and a core
+valid. The fabric reset ends inside the block on the third rising edge of
+``fab_clk`` after ``fab_rst_n`` rises, because the release passes a two-stage
+synchronizer, and a transfer presented before that edge is also ignored. You
+must therefore keep the bus idle for three ``fab_clk`` cycles after
+``fab_rst_n`` rises. From then on FAB_STATUS can be read at once, and a core
 access starts as soon as the core's acknowledge of any earlier transfer has
 fallen.
 
@@ -542,12 +546,11 @@ result is always that of one of the orders, never a mix of the two.
        follows the end of a search, that order is free as seen from the ports.
        The report's G depends on whether the refund came first.
    * - Map read and a search on one timeline bank
-     - The search has priority. The map read waits for an edge with no search
-       read or write and no clearing, and then returns the word as written by
-       every earlier write. A span is written no later than one cycle after its
-       grant is first offered, so a map read started after you see the grant
-       returns it. Under
-       back-to-back searches the map read waits until they pause.
+     - The search's write and first read come first. The map read takes the
+       next edge that would otherwise carry a speculative read, and returns the
+       word as written by every earlier write. A span is written no later than
+       one cycle after its grant is first offered, so a map read started after
+       you see the grant returns it.
    * - Expiry clearing and span write-back
      - They never share an edge, and never a word, because clearing zeroes
        words behind the current time and every span lies at or after now +

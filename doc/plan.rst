@@ -212,67 +212,72 @@ each edge when the scheduler is idle and the fit lies in the first window.
      - LLID SRAM read, address from the stage-1 register
    * - 3
      - intake
-     - entry from the SRAM output, elapsed time E, SLA profile selected by the
-       entry's profile index
+     - raw LLID entry from the SRAM output, through the scan bypass and a one-hot bank mux, and nothing else
    * - 4
      - intake
-     - products E x assured rate and E x peak rate, min(R, maximum grant)
+     - SLA profile selected by the registered profile index, elapsed time E, min(R, maximum grant)
    * - 5
      - intake
-     - A' and P', G = min(R, P', maximum grant), G = 0 decided
+     - products E x assured rate and E x peak rate, overhead sum
    * - 6
+     - intake
+     - A' and P', G = min(R, P', maximum grant), G = 0 decided
+   * - 7
      - intake, sizer
      - write-back data and assured flag, codewords n = ceil(G / K)
-   * - 7
+   * - 8
      - intake, sizer
      - LLID SRAM write, data TQ plus overhead with the clamp at 448, search
        request in the queue head register
-   * - 8
+   * - 9
      - timeline
      - map SRAM read of window 0 (addresses formed from the queue head through
        the start selection and the bank-row logic)
-   * - 9
+   * - 10
      - timeline
      - words rotated into lane order, pending span ORed in, start and horizon
        masks applied
-   * - 10
+   * - 11
      - lanes
      - lane results
-   * - 11
+   * - 12
      - combine
      - merge with the carried runs, winner (found, channel, lane, offsets)
-   * - 12
+   * - 13
      - timeline, grant output
      - per-bank write data and rows, grant word (``gnt_valid`` rises when the
        FIFO is empty)
-   * - 13
+   * - 14
      - timeline
      - map SRAM write of every bank that the span touches
 
 The latency is counted from the cycle of the report handshake (the cycle that
 ends at edge 1, cycle 0) to the first cycle in which ``gnt_valid`` is high (the
-cycle after edge 12). It is therefore 12 cycles, one less than the bar of 13.
-A fit in window k of a search moves edges 11 to 13 by k cycles.
+cycle after edge 13). It is therefore 13 cycles, which is the bar. The plan
+had 12, but placed timing at the slow corner showed that the LLID SRAM output,
+its bank mux and the profile table do not fit in one cycle across the strip, so
+the raw entry now has an edge of its own. A fit in window k of a search moves
+edges 12 to 14 by k cycles.
 
 Search interval
 ---------------
 
 The address of the next search can only be chosen once the winner register
-says that the current search is done. That register is loaded at edge 11, so
-the next search reads window 0 at edge 12, four edges after the previous read.
-The reads at edges 9, 10 and 11 are speculative reads of windows 1 to 3 of the
+says that the current search is done. That register is loaded at edge 12, so
+the next search reads window 0 at edge 13, four edges after the previous read.
+The reads at edges 10, 11 and 12 are speculative reads of windows 1 to 3 of the
 current search, which are dropped when it ends. The next search reads before
-the previous span is written at edge 13, so its rotation ORs that pending span
+the previous span is written at edge 14, so its rotation ORs that pending span
 into the words it read (see `Schedule and forwarding`_). With every request
 fitting its first window, a grant therefore leaves every 4 cycles.
 
 A search starts only while the grant output has at least two free FIFO slots.
-When the next search is chosen at edge 12, the result of the previous one has
+When the next search is chosen at edge 13, the result of the previous one has
 not yet been counted in the FIFO, so one slot is held for it and one for the
 new search.
 
-SRAM timing at edges 3 and 9
-----------------------------
+SRAM timing at edges 3 and 10
+-----------------------------
 
 Both SRAMs have a 218 ps clock-to-output delay and 50 ps setup and hold in
 their Liberty views, which exist only for the typical corner. The budgets below
@@ -288,7 +293,7 @@ functional mode and is counted.
 
    * - Item
      - Edge 3 (ps)
-     - Edge 9 (ps)
+     - Edge 10 (ps)
    * - SRAM clock to output, 218 ps plus 10%
      - 240
      - 240
@@ -298,13 +303,10 @@ functional mode and is counted.
    * - wire from the SRAM pins to the logic
      - 50
      - 40
-   * - bank select by LLID[2:0] (edge 3) or rotation (edge 9), two levels
+   * - bank select by LLID[2:0] (edge 3) or rotation (edge 10), two levels
        with the selects decoded a cycle early
      - 74
      - 74
-   * - elapsed time: 24-bit subtract (7 levels), saturation (3 levels)
-     - 370
-     -
    * - pending span OR and start and horizon masks, two levels
      -
      - 74
@@ -312,15 +314,15 @@ functional mode and is counted.
      - 87
      - 87
    * - Total against 909 ps
-     - 858
+     - 488
      - 552
    * - Slack
-     - 51
+     - 421
      - 357
 
-The profile selection at edge 3 (a 32-to-1 choice of flops, five levels) runs
-beside the subtraction and is shorter. Edge 3 is the tighter of the two, so its
-elapsed-time path is the first to check after synthesis.
+Edge 3 now holds nothing but the bank mux behind the SRAM. The elapsed-time
+subtraction and the 32-to-1 profile selection, which first shared edge 3 with
+it, failed placed timing by 350 ps and run at edge 4 from flops.
 
 Credits and grant sizing
 ========================
@@ -352,7 +354,7 @@ leaves the entry unchanged and is counted in CNT_DROPPED.
 
 Every LLID access (report, refund, configuration read or write) goes through
 one read-modify-write pipeline with stages 1 to 6 of the table above and its
-write at edge 7. An access whose LLID matches an access in stages 2 to 6 waits
+write at edge 8. An access whose LLID matches an access in stages 2 to 7 waits
 in stage 1, so it reads the entry after that access has written it. An access
 also waits in stage 1 at an edge at which the access in stage 6 writes the same
 bank. The accesses therefore take effect in the order in which they enter
@@ -484,7 +486,7 @@ Horizon
 The horizon is E = 64 x min(w_now + 1023, clr + 1024) - HORIZON_GUARD, in
 absolute quanta, where w_now is the absolute word of ``now`` and clr the last
 absolute word that expiry clearing has zeroed. A fit must end at or before
-quantum E - 1, and the masks at edge 9 treat every quantum at or after E as
+quantum E - 1, and the masks at edge 10 treat every quantum at or after E as
 granted. Word w_now + 1023 shares its ring slot with w_now - 1, which still
 holds the past, and clr + 1024 keeps the search off slots that a lagging clear
 has not yet zeroed.
@@ -520,9 +522,9 @@ Schedule and forwarding
 -----------------------
 
 While a search has not found its fit, the timeline keeps reading its next
-windows, one each cycle. The read of window k is at edge 8 + k, and a fit found
-there is registered as the winner at edge 11 + k, the write data at 12 + k and
-the write at 13 + k. The next search reads its window 0 at edge 12 + k. In its
+windows, one each cycle. The read of window k is at edge 9 + k, and a fit found
+there is registered as the winner at edge 12 + k, the write data at 13 + k and
+the write at 14 + k. The next search reads its window 0 at edge 13 + k. In its
 rotation stage it ORs the previous search's pending write data into every word
 that has the same bank and row. A read never falls on a write edge, so the next
 search skips the previous search's write edge and reads its window 1 at the
@@ -559,25 +561,29 @@ Expiry clearing and initialization
 ----------------------------------
 
 Whenever clr < w_now - 1, the timeline zeroes ring word clr + 1 on both
-channels and advances clr by one, at most one word each cycle. It does so only
-at an edge without a search read or write. The words that clearing writes lie
-behind ``now`` and every span lies at or after base, so clearing and write-back
-never touch one word. After a core reset the 16 banks are cleared in parallel,
-one row each cycle for 128 cycles, and then clr = w_now - 1.
+channels and advances clr by one, at most one word each cycle. The words that
+clearing writes lie behind ``now`` and every span lies at or after base, so
+clearing and write-back never touch one word. After a core reset the 16 banks
+are cleared in parallel, one row each cycle for 128 cycles, and then
+clr = w_now - 1.
 
-When searches run back to back every edge is a search read or write, so
-clearing waits for a pause. A lagging clr pulls the horizon in and costs fits,
-but it never lets a grant overlap another. ``mpcp_time`` may advance by at most
-64 TQ (one word) each cycle for clearing to keep pace. Faster jumps are safe
-but give no-fit results until clearing catches up.
+Clearing needs one edge every 64 TQ (about 1,126 cycles) in normal operation.
+It takes an edge that would otherwise carry a speculative read of a later
+window, never the first read of a search and never a write edge, and that
+search reads the window one cycle later. Clearing never takes two edges in a
+row while a search runs, so it keeps pace under full load. ``mpcp_time`` may
+advance by at most 64 TQ (one word) each cycle for clearing to keep pace.
+Faster jumps are safe, but give no-fit results until clearing catches up,
+because a lagging clr pulls the horizon in.
 
 Map reads
 ---------
 
 The maps can be read over AHB, one 32-bit half of a word at a time, and never
-written. A map read takes an edge that has no search read or write and no
-clearing. The banks are therefore given, in order of priority, to a search
-write, a search read, a clearing write and a map read.
+written. The banks are given, in order of priority, to initialization, a
+search write, the first read of a search, a clearing write, a map read and a
+speculative read of a later window. A map read therefore waits at most for the
+write and first read of the search in progress.
 
 Sizes derived
 -------------
@@ -593,7 +599,7 @@ Sizes derived
   171 at N = 6, 128 at N = 8 and 512 at N = 2.
 * Span: L <= 448 = 7 x 64. A span whose first quantum is bit 63 of a word
   covers 1 + ceil(447 / 64) = 8 words, which is the most any span covers.
-* Interval and latency: 4 cycles between first-window grants, 12 cycles from
+* Interval and latency: 4 cycles between first-window grants, 13 cycles from
   report to grant (see `Pipeline and stage budget`_).
 
 Scan and clock structure
