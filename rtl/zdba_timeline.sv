@@ -329,7 +329,23 @@ module zdba_timeline #(
   logic [5:0]               search_span_extend;
   logic [4:0]               search_span_shift;
   logic                     search_fit_enable;
+  logic [LANES-1:0][11:0]   search_base_word;
+  logic [63:0]              search_base_bits;
+  logic [LANES-1:0][11:0]   lead_lane_word;
+  logic [5:0]               lead_low;
+  logic [5:0]               base_bit;
   logic                     busy;
+
+  // Register LEAD less each lane's word offset ahead of the base sum, so the base taken at the read edge
+  // needs one add. A change of LEAD reaches that base one cycle late.
+  always_ff @(posedge clk) begin
+    lead_low <= lead[5:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead_lane_word[lane] <= 12'(lead[15:6]) - 12'(lane);
+    end
+  end
+
+  assign base_bit = now_reg[5:0] + lead_low;
   logic [25:0]              scan_word;
   logic [25:0]              scan_end_gap;
   logic [1:0][GAP_BITS-1:0] scan_start_gap;
@@ -402,6 +418,10 @@ module zdba_timeline #(
       search_span_extend <= start_span_extend;
       search_span_shift <= start_span_shift;
       search_fit_enable <= start_fit_enable;
+      search_base_bits <= ~(~64'd0 << base_bit);
+      for (int lane = 0; lane < LANES; lane++) begin
+        search_base_word[lane] <= 12'((now_reg[17:0] + {lead_lane_word[lane], lead_low}) >> 6);
+      end
     end
   end
 
@@ -523,8 +543,24 @@ module zdba_timeline #(
     logic [2:0] bank;
     logic [63:0] horizon_mask;
     logic [25:0] end_gap;
+    logic [11:0] base_gap;
+    logic [63:0] base_mask;
     assign bank = read_word[2:0] + 3'(lane);
     assign end_gap = read_end_gap - 26'(lane);
+    assign base_gap = read_word[11:0] - search_base_word[lane];
+
+    // Mask quanta below the base taken at the first read as granted. The start candidates come from a base
+    // several cycles old, and time can move 64 TQ per cycle, so they alone may lie below now + LEAD.
+    // Twelve bits of word number suffice because every window lies within about 1100 words of that base.
+    always_comb begin
+      if (read_word[11:0] == search_base_word[lane]) begin
+        base_mask = search_base_bits;
+      end else if (base_gap[11]) begin
+        base_mask = ~64'd0;
+      end else begin
+        base_mask = '0;
+      end
+    end
 
     // treat quanta at or after the horizon as granted
     always_comb begin
@@ -556,9 +592,9 @@ module zdba_timeline #(
 
       if (channel == 0) begin : g_first
         assign lane_word[channel][lane] = forward_data[0][bank] | ({64{search_bonded}} & forward_data[1][bank])
-                                          | start_mask | horizon_mask | {64{!search_enable[0]}};
+                                          | start_mask | base_mask | horizon_mask | {64{!search_enable[0]}};
       end else begin : g_second
-        assign lane_word[channel][lane] = forward_data[1][bank] | start_mask | horizon_mask | {64{!search_enable[1]}};
+        assign lane_word[channel][lane] = forward_data[1][bank] | start_mask | base_mask | horizon_mask | {64{!search_enable[1]}};
       end
     end
   end
