@@ -156,3 +156,50 @@ Second review
        latest one that applies to its length, and bonded and either requests
        use the first-free pointers only.
      - ``+test=workload`` (mixed lengths), ``+test=channels``
+
+Later findings
+==============
+
+These came from the first placed run and the first runs of the top-level
+testbench against the whole RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The LLID SRAM output, its bank mux across the 190 um store and the
+       32-to-1 profile selection missed the slow corner by 350 ps after
+       placement (1,206 ps against 856 ps).
+     - serious
+     - The raw entry is registered straight behind a one-hot bank mux, and
+       the profile read and elapsed time move to edge 4. Latency becomes 13
+       cycles, which is the bar, with no spare left.
+     - placed setup at SS, ``+test=latency``
+   * - With ``mpcp_time`` advancing 32 TQ a cycle, a grant started at the
+       end of the previous grant on its channel, up to 256 TQ before the
+       report time plus LEAD, because the start candidates use a base that
+       is a few cycles old.
+     - serious
+     - A base registered at the search's first read masks every quantum below
+       it in the rotation stage, so the effective start is never below the
+       current time plus LEAD. Stale pointers remain lower bounds.
+     - ``+test=horizon``
+   * - A full load in which one LLID in eight is bonded gives a mean grant
+       interval of 9.8 cycles, because bonded requests start from the
+       first-free pointers only and leave gaps that later searches must
+       sweep past.
+     - moderate
+     - None yet. The workload run uses the 10G, 25G and single-channel and
+       either 50G modes, and the interval figure is stated for that mix.
+     - open
+   * - A transfer in the first two ``fab_clk`` cycles after ``fab_rst_n``
+       rises is ignored with OKAY, because the slave is still in its
+       synchronized reset.
+     - minor
+     - The interface specification requires the bus to stay idle for three
+       ``fab_clk`` cycles after ``fab_rst_n`` rises.
+     - ``+test=resets``
