@@ -1,0 +1,8 @@
+# Synthesis and layout tools
+
+# layout: the flow's steps run in laypnr
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# synthesis
+export SYNTH_EFFORT ?= medium
+SYNTH_CMD = gatesyn $(PROJECT_DIR)/tools/synth.tcl
