@@ -20,3 +20,9 @@ source [file join $here zastrugi_dba_core_ports.sdc]
 source [file join $here zastrugi_dba_fab_ports.sdc]
 source [file join $here zastrugi_dba_crossings.sdc]
 source [file join $here zastrugi_dba_resets.sdc]
+
+# Scan outputs hold 0 here, since each is ANDed with scan_mode. They keep the
+# tester's budget against the test clock so that no output is left unconstrained.
+set scan_outside [at_mean_arrival scan_clk]
+set_output_delay {*}$scan_outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]

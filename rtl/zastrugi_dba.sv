@@ -1,6 +1,6 @@
 // Zastrugi-DBA upstream grant scheduler
 module zastrugi_dba #(
-  parameter int SEARCH_LANES = 7
+  parameter int SEARCH_LANES = 8
 ) (
   input  logic core_clk,
   input  logic fab_clk,

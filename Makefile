@@ -1,0 +1,119 @@
+# Build of zastrugi_dba
+
+SHELL := /bin/bash
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+export DESIGN_NAME = zastrugi_dba
+# The RTL default sets the lane count unless SEARCH_LANES is given.
+export SEARCH_LANES ?=
+LANES = $(or $(SEARCH_LANES),$(shell sed -n 's/.*parameter int SEARCH_LANES *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv))
+THREADS ?= 4
+
+# inputs
+export RTL_FILES ?= $(PROJECT_DIR)/rtl/files.f
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/zastrugi_dba_flow.sdc
+RTL_SOURCES = $(foreach file,$(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILES) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+CONSTRAINTS = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl)
+
+# synthesis settings
+export ASAP7_USE_VT = RVT LVT
+export MACRO_NAMES = fakeram7_128x64 fakeram_256x128
+export SYNTH_DONT_USE = DFFHQx4* FAx1* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_UNITS = zdba_ahb_slave* zdba_cfg_cdc* zdba_regs* zdba_intake* zdba_sizer* zdba_timeline* zdba_grant_out* zdba_clock_reset*
+export SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
+export SYNTH_KEEP_NETS = se
+export SYNTH_THREADS = $(THREADS)
+export SYNTH_SDC = $(FLOW_SDC)
+export SDC_HELPER_DIR = /opt/signoff
+export SYNTH_DIR = $(BUILD)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# layout
+FLOW_WORK = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base
+FLOORPLAN_FILES = $(addprefix $(PROJECT_DIR)/flow/,config.mk layer_rc.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
+PLACE_FILES = $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl report_timing.tcl)
+# The flow copies its SDC into its results folder, so it is given one line that sources the
+# project's constraints where they stand.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+  RTL_FILES=$(RTL_FILES) FLOW_SDC=$(FLOW_WORK)/$(DESIGN_NAME).sdc SYNTH_NETLIST=$(SYNTH_NETLIST)
+
+# stages run again only when the content of their inputs changes
+# $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
+STAMPS = $(BUILD)/stamps
+SETTINGS = $(LANES) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT) $(THREADS)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(2); echo '$(SETTINGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -e $(3) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running"; \
+	  ( $(4) ) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place check-floorplan picture early
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	$(call stage,synth,$(RTL_FILES) $(RTL_SOURCES) $(CONSTRAINTS) $(PROJECT_DIR)/tools/synth.tcl,$(SYNTH_NETLIST),\
+	  $(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0)
+	@python3 $(PROJECT_DIR)/scripts/cell_counts.py $(SYNTH_NETLIST) $(PLATFORM_DIR)/lef | tee $(SYNTH_DIR)/cell_counts.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOORPLAN_FILES) $(PROJECT_DIR)/Makefile $(PROJECT_DIR)/tools/tools.mk,\
+	  $(FLOW_RESULTS)/2_floorplan.odb,\
+	  mkdir -p $(FLOW_WORK) && echo "source $(abspath $(FLOW_SDC))" > $(FLOW_WORK)/$(DESIGN_NAME).sdc && \
+	  $(ORFS) do-yosys do-1_synth && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=2_0_outline && \
+	  $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan $(PLACE_FILES),$(FLOW_RESULTS)/3_place.def,\
+	  $(ORFS) do-place && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	    TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_8_def \
+	    ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def)
+
+# checks, picture and early sign-off of the placed layout
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+PICTURE = $(PROJECT_DIR)/runs/$(DESIGN_NAME)_place.png
+SIGNOFF_FILES = $(wildcard $(PROJECT_DIR)/signoff/*.toml) $(PROJECT_DIR)/design.json
+
+check-floorplan: place
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
+	  --chains $(FLOW_WORK)/scan_chains.json --lef-dir $(PLATFORM_DIR)/lef \
+	  --settings $(PROJECT_DIR)/flow/config.mk $(FLOW_WORK)/outline.mk \
+	  --limits $(PROJECT_DIR)/signoff/$(DESIGN_NAME).limits.toml
+
+picture: place
+	$(call stage,picture,$(STAMPS)/place $(PROJECT_DIR)/scripts/layout_picture.tcl,$(PICTURE),\
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=1200 \
+	    openroad -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/layout_picture.tcl)
+
+early: place
+	$(call stage,early,$(STAMPS)/place $(CONSTRAINTS) $(SIGNOFF_FILES),$(BUILD)/signoff/$(DESIGN_NAME)-func.early,\
+	  cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF))
+
+# the project's own simulations
+include $(PROJECT_DIR)/tools/sim.mk
+
+# continuous integration: testbench and mutants, reset check, the flow through placement and its checks
+.PHONY: ci function
+function:
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/function
+
+ci: function xcheck check-floorplan early
+	@echo "ci: all steps passed"

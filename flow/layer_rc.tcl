@@ -1,0 +1,8 @@
+# Wire values by layer
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# give the power layers a resistance
+# The platform leaves M8 and M9 at zero, which stops the power grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.1e-01
+set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.1e-01

@@ -1,0 +1,91 @@
+# Scan flop swap
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# find the scan enable that the clock and reset unit drives
+set se [$block findNet se]
+if {$se eq "NULL"} {
+  error "no scan enable net named se"
+}
+
+# swap each DFFHQN for the SDFH of its size and flavour
+# Both keep their QN polarity. The negative-edge clock-control flops (DFFLQN) stay as they are,
+# and so does every instance that SCAN_EXCLUDE names.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x\d+)(_ASAP7_\w+)$} $master_name -> size flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set listed 0
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      set listed 1
+    }
+  }
+  if {$listed} {
+    incr kept
+    continue
+  }
+  set twin [$db findMaster SDFH$size$flavour]
+  if {$twin eq "NULL"} {
+    error "no scan twin SDFH$size$flavour for $name"
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $se
+  incr swapped
+}
+puts "Scan flops: $swapped swapped, $kept kept as listed"
+
+# open every register clock gate in shift
+# Synthesis ties SE low on the gates that it infers. The SRAM gates have no test enable, so
+# their SE stays low and scan_mode stops the SRAM clocks.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {[$inst findITerm GCLK] eq "NULL" || $test_enable eq "NULL" || [$test_enable getNet] eq $se} {
+    continue
+  }
+  set clocks_flops 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+      set clocks_flops 1
+    }
+  }
+  if {!$clocks_flops} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $se
+  if {$tie_net ne "NULL"} {
+    dict set ties [$tie_net getName] $tie_net
+  }
+  incr joined
+}
+
+# drop tie cells that drive nothing now
+set dropped 0
+dict for {name net} $ties {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "Clock gates joined to the scan enable: $joined, tie cells dropped: $dropped"
