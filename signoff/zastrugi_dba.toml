@@ -37,6 +37,15 @@ modes = ["func"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
 
+# Scan ports in functional mode. The requirements give scan ports 2.0 ns
+# without naming a mode, and the locked limits cover them only in shift and
+# capture. scan_out holds 0 in func but keeps the tester's budget; the scan
+# inputs are held by case analysis there.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
 # Port registers that the shift stagger clocks away from the mean. The chain
 # heads and tails are in zastrugi_dba.scan.toml.
 [[timing.offset]]

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the slow
+corner (SS) for setup and at SS/FF for hold, with 5% derates and the
+specification's uncertainty; "before repair" means the placed database before
+the flow's timing repair. Each record below gives the paths, the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 12 8 8 14 20
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement, 7 lanes, before the intake retime
+     - placed, after repair
+     - -350
+     - -79.6
+     - +21.8
+     - n/a
+     - n/a
+     - 9,918 (synth, 6 lanes)
+     - `first-placement.rst`_
+   * - cc0f20b, 8 lanes
+     - placed, before repair
+     - -482
+     - -176.9
+     - +19.2 / -0.9
+     - n/a
+     - n/a
+     - 11,085 (synth)
+     - `placement-8-lanes.rst`_
+   * - bench on the whole RTL
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-horizon.rst`_
+   * - first mutant run
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-first.rst`_
+
+Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
+
+.. _first-placement.rst: first-placement.rst
+.. _placement-8-lanes.rst: placement-8-lanes.rst
+.. _bench-horizon.rst: bench-horizon.rst
+.. _mutants-first.rst: mutants-first.rst
+.. _cell_counts.rst: cell_counts.rst
