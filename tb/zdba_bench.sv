@@ -127,6 +127,60 @@ package zdba_bench;
     bit random_inputs = 0;
     longint watchdog_ns = 500_000;
 
+    // Shared flags are written through these setters. Verilator dropped a direct write to a member
+    // when the same task wrote it again after waiting, although another process read it meanwhile.
+    function void set_time_mode(input time_mode_e value);
+      time_mode = value;
+    endfunction
+
+    function void set_ready_mode(input ready_mode_e value);
+      ready_mode = value;
+    endfunction
+
+    function void set_ready_percent(input int value);
+      ready_percent = value;
+    endfunction
+
+    function void set_record_grants(input bit value);
+      record_grants = value;
+    endfunction
+
+    function void set_traffic_on(input bit value);
+      traffic_on = value;
+    endfunction
+
+    function void set_random_inputs(input bit value);
+      random_inputs = value;
+    endfunction
+
+    function void set_ahb_busy(input bit value);
+      ahb_busy = value;
+    endfunction
+
+    function void set_judging(input bit value);
+      judging = value;
+    endfunction
+
+    function void set_exact_mode(input bit value);
+      exact_mode = value;
+    endfunction
+
+    function void set_time_step(input int value);
+      time_step = value;
+    endfunction
+
+    function void set_time_remaining(input longint value);
+      time_remaining = value;
+    endfunction
+
+    function void set_garbage(input bit value);
+      garbage = value;
+    endfunction
+
+    function void set_time_fraction(input real value);
+      time_fraction = value;
+    endfunction
+
     function new(input virtual zdba_tb_if bench_pins, input real period_ns);
       pins = bench_pins;
       core_period_ns = period_ns;
@@ -271,16 +325,6 @@ package zdba_bench;
       end
     endtask
 
-    // Change the drivers' modes only through these functions. Verilator 5.046 drops a member write that a
-    // later write in the same task overwrites across a waiting loop, although the driver reads it meanwhile.
-    function void set_time_mode(input time_mode_e mode);
-      time_mode = mode;
-    endfunction
-
-    function void set_ready_mode(input ready_mode_e mode);
-      ready_mode = mode;
-    endfunction
-
     function void drive_time();
       logic [31:0] previous;
       longint step;
@@ -415,12 +459,12 @@ package zdba_bench;
                                 input logic [2:0] size, input logic [1:0] trans, input bit immediate,
                                 output ahb_result_t result);
       while (ahb_busy) @(posedge pins.fab_clk);
-      ahb_busy = 1;
+      set_ahb_busy(1);
       ahb_request = '{write, address, wdata, size, trans, immediate};
       ahb_go = 1;
       wait (ahb_go == 0);
       result = ahb_response;
-      ahb_busy = 0;
+      set_ahb_busy(0);
     endtask
 
     task ahb_server();
@@ -691,8 +735,8 @@ package zdba_bench;
     endtask
 
     task advance_time(input longint quanta, input int step = 64);
-      time_step = step;
-      time_remaining = quanta;
+      set_time_step(step);
+      set_time_remaining(quanta);
       set_time_mode(TIME_STEP);
       while (time_remaining > 0) core_step();
       set_time_mode(TIME_HOLD);
@@ -781,8 +825,8 @@ package zdba_bench;
     // run the time through the quiet period until pins.rpt_ready rises
     task end_quiet();
       int waited;
-      time_step = 64;
-      time_remaining = -1;
+      set_time_step(64);
+      set_time_remaining(-1);
       set_time_mode(TIME_STEP);
       waited = 0;
       while (pins.rpt_ready !== 1'b1 && waited < QUIET_QUANTA / 64 + 600) begin
@@ -850,7 +894,7 @@ package zdba_bench;
       // Leave bonded LLIDs out of the load. A bonded grant starts at the later channel's first free quantum
       // and leaves a hole on the other channel, so later searches there sweep and grants slow down.
       modes = '{0, 0, 1, 2, 3, 3, 4, 4};
-      garbage = 0;
+      set_garbage(0);
       watchdog_ns = 400_000;
       bring_up(32'h0010_0000);
 
@@ -864,10 +908,10 @@ package zdba_bench;
 
       // one report from every LLID, faster than grants can issue
       note("full load");
-      exact_mode = 0;
-      time_fraction = 0.0;
+      set_exact_mode(0);
+      set_time_fraction(0.0);
       set_time_mode(TIME_REAL);
-      record_grants = 1;
+      set_record_grants(1);
       grant_cycles.delete();
       start_cycle = cycle;
       for (int l = 0; l < 2048; l++) send_bytes(l, $urandom_range(200, 1), 32'h0000_4000 + l);
@@ -880,7 +924,7 @@ package zdba_bench;
       end
       window_end = grant_cycles.size() - 1;
       wait_idle("workload");
-      record_grants = 0;
+      set_record_grants(0);
 
       // mean interval over the window in which reports were waiting
       first = 32;
@@ -908,8 +952,10 @@ package zdba_bench;
       int llid;
       worst = 0;
       bring_up(32'h0020_0000);
-      exact_mode = 1;
-      write_profile(0, 256, 512, 4000, 4);
+      set_exact_mode(1);
+      // Rates below one byte per TQ accrue only from their low bytes, so the first report of each LLID,
+      // made with no credit, is granted from that accrual alone.
+      write_profile(0, 96, 200, 4000, 4);
       write_profile(1, 0, 0, 20'hFFFFF, 0);
       for (int m = 0; m < 6; m++) begin
         setup_llid(1 + m, m, 0, 100 * m);
@@ -921,7 +967,7 @@ package zdba_bench;
         settle();
         llid = (i % 2 == 0 ? 1 : 9) + (i / 2) % 6;
         send_bytes(llid, $urandom_range(3000, 1), 32'h0000_1000 * (i + 1));
-        wait_idle("latency");
+        wait_idle("latency", 1000);
         if (model.latency_last > worst) worst = int'(model.latency_last);
         if (model.latency_last > 13) fail($sformatf("latency %0d cycles for llid %0d", model.latency_last, llid));
       end
@@ -930,9 +976,9 @@ package zdba_bench;
       advance_time(4096);
       settle();
       send_bytes(1, 100, 32'h0010_0000);
-      wait_idle("latency");
+      wait_idle("latency", 1000);
       send_bytes(5, 100, 32'h0010_0000);
-      wait_idle("latency");
+      wait_idle("latency", 1000);
       if (model.latency_last > worst) worst = int'(model.latency_last);
       if (model.latency_last > 13) fail($sformatf("either-channel latency %0d cycles", model.latency_last));
       $display("FIGURE grant_latency_cycles %0d", worst);
@@ -952,7 +998,7 @@ package zdba_bench;
       set_lead(0);
       reg_write(HORIZON_GUARD, 8);
       align_time(0);
-      exact_mode = 1;
+      set_exact_mode(1);
       write_profile(0, 0, 0, 20'hFFFFF, 0);
 
       // probe 13 TQ on channel 0, bonded fill, 200 TQ request on channel 1
@@ -988,6 +1034,13 @@ package zdba_bench;
       // the same request again has no fit anywhere
       send_bytes(4, 100, 0);
       wait_idle("sweep without fit");
+
+      // The ring words past the horizon hold the cleared word and the hole under the probe, 85 TQ free
+      // on channel 1 in all. An 80 TQ request sweeps the whole map and must still find no fit.
+      setup_length(5, 3, 0, 80, 40);
+      set_credits(5, 20'hFFFFF, 0, 0);
+      send_bytes(5, 100, 0);
+      wait_idle("sweep past the horizon");
       check_counters("sweep");
       check_llid(4);
       check_status("sweep");
@@ -1010,7 +1063,7 @@ package zdba_bench;
       int idle;
       int llid;
       bring_up(32'h0040_0000);
-      exact_mode = 1;
+      set_exact_mode(1);
       for (int p = 0; p < 4; p++) write_profile(p, 64 * p, 20'hFFFF, 3000, p * 5);
       write_profile(4, 0, 0, 20'hFFFFF, 0);
 
@@ -1055,7 +1108,64 @@ package zdba_bench;
           end
         end
       end
+
+      // holes on each channel, then later classes behind them
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int words = 0; words < 7; words++) fragment(channel, words);
+      end
       check_counters("channels");
+    endtask
+
+    // one grant of an exact length, placed by the model
+    task place(input int llid, input int mode, input int length);
+      setup_length(llid, mode, 4, length);
+      send_bytes(llid, 100, 0);
+      wait_idle("placed grant");
+    endtask
+
+    // Leave holes of 64 * words + 50 TQ on one channel, each across a word boundary with 1, 2, 9 or 10 TQ above it,
+    // spaced words + 2 apart. Every lane count up to 8 then has a hole across a window boundary, with the
+    // run carried into the next window ending in each lane in turn. A request 1 TQ longer must pass them all.
+    task fragment(input int channel, input int words);
+      int above [4];
+      int fill_mode;
+      int hole_mode;
+      int size;
+      int below;
+      int unsigned nofits;
+      logic [31:0] base;
+      logic [31:0] cursor;
+      logic [31:0] hole;
+      above = '{1, 2, 9, 10};
+      size = 64 * words + 50;
+      fill_mode = (channel == 0) ? 3 : 0;
+      hole_mode = (channel == 0) ? 0 : 3;
+      advance_time(65536 + 4096);
+      align_time(0);
+      base = pins.mpcp_time + 32'(model.lead);
+      note($sformatf("%0d TQ holes on channel %0d from %08h", size, channel, base));
+      for (int l = 220; l < 223; l++) set_credits(l, 20'hFFFFF, 0, 0);
+
+      // hole at the base, then one across every (words + 2)th boundary
+      place(220, fill_mode, 44);
+      cursor = base + 32'd44;
+      for (int j = 1; j <= 8; j++) begin
+        below = size - above[(j + channel) % 4];
+        hole = {base[31:6] + 26'((words + 2) * j), 6'd0} - 32'(below);
+        place(222, 5, int'(hole - cursor));
+        place(220, fill_mode, size);
+        cursor = hole + 32'(size);
+      end
+      place(222, 5, 64);
+
+      // probe, then class 2 and class 3 requests behind the short holes
+      nofits = model.nofits;
+      place(221, hole_mode, size + 1);
+      if (words == 0) begin
+        place(221, hole_mode, 150);
+        place(221, hole_mode, 300);
+      end
+      if (model.nofits != nofits) fail("bench: a request behind the holes found no fit");
     endtask
 
     // ------------------------------------------------------------------
@@ -1074,7 +1184,7 @@ package zdba_bench;
       longint accepted_before;
       int llid;
       bring_up(32'h0050_0000);
-      exact_mode = 1;
+      set_exact_mode(1);
       write_profile(0, 1000, 2000, 3000, 2);
       for (int l = 0; l < 32; l++) begin
         setup_llid(l, l % 6, 0, $urandom_range(1500), $urandom_range(4), $urandom_range(4), $urandom_range(8));
@@ -1107,7 +1217,7 @@ package zdba_bench;
       // random pins.gnt_ready at several duties
       for (int duty = 0; duty < 3; duty++) begin
         set_ready_mode(READY_RANDOM);
-        ready_percent = (duty == 0) ? 50 : (duty == 1) ? 20 : 90;
+        set_ready_percent((duty == 0) ? 50 : (duty == 1) ? 20 : 90);
         note($sformatf("gnt_ready random, %0d%% high", ready_percent));
         llid = 0;
         for (int i = 0; i < 100; i++) begin
@@ -1247,7 +1357,7 @@ package zdba_bench;
       read_only = '{FAB_STATUS, STATUS, CNT_REPORTS, CNT_GRANTS, CNT_NOFIT, CNT_DROPPED, CNT_NOREQ, 16'h4000, 16'h7FFC};
       watchdog_ns = 2_000_000;
       bring_up(32'h0060_0000);
-      exact_mode = 1;
+      set_exact_mode(1);
 
       // reset values
       note("reset values");
@@ -1432,7 +1542,7 @@ package zdba_bench;
 
       // long grants and unequal RTTs in a map that spans 2^32
       note("unequal RTTs and long grants across 2^32");
-      exact_mode = 1;
+      set_exact_mode(1);
       for (int l = 0; l < 16; l++) begin
         setup_llid(30 + l, l % 6, 0, rtts[l % 8], $urandom_range(255), $urandom_range(255), $urandom_range(4095));
         set_credits(30 + l, 20'hFFFFF, 20'hFFFFF, 0);
@@ -1443,13 +1553,13 @@ package zdba_bench;
 
       // traffic while the time itself crosses 2^32
       note("traffic while the time crosses 2^32");
-      exact_mode = 0;
+      set_exact_mode(0);
       for (int l = 0; l < 6; l++) begin
         setup_llid(10 + l, l, 0, rtts[(l + 3) % 8], 2, 2, 6);
         set_credits(10 + l, 20'hFFFFF, 20'hFFFFF, 0);
       end
-      time_step = 32;
-      time_remaining = -1;
+      set_time_step(32);
+      set_time_remaining(-1);
       set_time_mode(TIME_STEP);
       for (int i = 0; i < 400; i++) send_bytes(10 + $urandom_range(5), $urandom_range(2000, 1), random_time(), $urandom_range(8, 2));
       wait_idle("moving time");
@@ -1459,7 +1569,7 @@ package zdba_bench;
 
       // probes at the horizon: one fit ending exactly there, then none
       note("fits at the horizon with small guards");
-      exact_mode = 1;
+      set_exact_mode(1);
       for (int i = 0; i < 16; i++) begin
         guard = guards[i % 8];
         advance_time(4096);
@@ -1514,7 +1624,7 @@ package zdba_bench;
       check_llid(200, 2);
       configure_traffic();
       end_quiet();
-      time_fraction = 0.0;
+      set_time_fraction(0.0);
       set_time_mode(TIME_REAL);
     endtask
 
@@ -1556,7 +1666,7 @@ package zdba_bench;
 
       // random start: every input random with the resets released
       note("random start");
-      random_inputs = 1;
+      set_random_inputs(1);
       pins.core_rst_n = 1;
       pins.fab_rst_n = 1;
       for (int i = 0; i < 12; i++) begin
@@ -1568,19 +1678,19 @@ package zdba_bench;
         pins.ahb_hsize = 3'($urandom);
         pins.ahb_hwdata = $urandom;
       end
-      random_inputs = 0;
+      set_random_inputs(0);
       bring_up(32'hFFFF_C000);
       configure_traffic();
       setup_llid(200, 0, 0, 0);
-      exact_mode = 0;
-      time_fraction = 0.0;
+      set_exact_mode(0);
+      set_time_fraction(0.0);
       set_time_mode(TIME_REAL);
       set_ready_mode(READY_RANDOM);
-      ready_percent = 80;
+      set_ready_percent(80);
       fork
         traffic_loop();
       join_none
-      traffic_on = 1;
+      set_traffic_on(1);
       core_step(300);
 
       // length of one crossing write
@@ -1592,7 +1702,7 @@ package zdba_bench;
 
       // fabric reset alone, idle and under traffic
       for (int pass = 0; pass < 2; pass++) begin
-        traffic_on = pass;
+        set_traffic_on(pass);
         if (pass == 0) wait_idle("previous fabric reset");
         note($sformatf("fabric reset alone, %s", pass == 0 ? "idle" : "under traffic"));
         pins.fab_rst_n = 0;
@@ -1634,7 +1744,7 @@ package zdba_bench;
 
       // core reset alone, idle and under traffic, with a report and an access right after
       for (int pass = 0; pass < 2; pass++) begin
-        traffic_on = pass;
+        set_traffic_on(pass);
         if (pass == 0) wait_idle("previous core reset");
         note($sformatf("core reset alone, %s", pass == 0 ? "idle" : "under traffic"));
         pins.core_rst_n = 0;
@@ -1689,7 +1799,7 @@ package zdba_bench;
         core_step(200);
       end
 
-      traffic_on = 0;
+      set_traffic_on(0);
       wait_idle("resets");
       check_counters("resets");
     endtask
@@ -1700,7 +1810,7 @@ package zdba_bench;
     task run_shift();
       real start_ns;
       bring_up(32'h0070_0000);
-      judging = 0;
+      set_judging(0);
       pins.scan_mode = 1;
       pins.core_clock_on = 0;
       pins.fab_clock_on = 0;
@@ -1755,11 +1865,11 @@ package zdba_bench;
                    $urandom_range(2047), $urandom_range(8), $urandom_range(8), $urandom_range(30));
         if ($urandom_range(9) == 0) reg_write(llid_address(l, 0), model.entry_word(l, 0) & ~32'h1);
       end
-      exact_mode = 0;
-      time_fraction = 0.0;
+      set_exact_mode(0);
+      set_time_fraction(0.0);
       set_time_mode(TIME_REAL);
       set_ready_mode(READY_RANDOM);
-      ready_percent = 85;
+      set_ready_percent(85);
       reports_done = 0;
       fork
         begin
@@ -1809,7 +1919,7 @@ package zdba_bench;
       logic [23:0] last;
       sizes = '{1, 222, 223, 224, 446, 447, 1823, 1824, 1825, 3648, 3649, 14000, 14001, 20000, 115000, 400000};
       bring_up(32'h0080_0000);
-      exact_mode = 1;
+      set_exact_mode(1);
       write_profile(1, 300, 600, 5000, 3);
       write_profile(2, 16'hFFFF, 16'hFFFF, 20'hFFFFF, 0);
       write_profile(3, 0, 0, 20'hFFFFF, 0);
