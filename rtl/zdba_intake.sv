@@ -198,6 +198,7 @@ module zdba_intake
   llid_entry_t s6_entry;
   logic        s6_active;
   logic [19:0] s6_grant;
+  logic [19:0] s6_size_bytes;
   logic        s6_zero;
   logic [12:0] s6_overhead;
 
@@ -426,21 +427,23 @@ module zdba_intake
     end
   end
 
-  // Load the entry on every edge without an enable. The SRAM output arrives late across the store, so nothing but the bank mux sits before this register.
-  always_ff @(posedge clk) begin
-    s3_entry <= store_rdata;
-  end
+  // The store registers the entry at this edge beside its SRAMs.
+  assign s3_entry = store_rdata;
 
   // return configuration reads from stage 3
   assign llid_cfg_done = s3_valid && (s3_kind == KIND_READ || s3_kind == KIND_WRITE);
 
-  always_comb begin
-    case (s3_word)
-      2'd0: llid_cfg_rdata = s3_entry[31:0];
-      2'd1: llid_cfg_rdata = s3_entry[63:32];
-      2'd2: llid_cfg_rdata = s3_entry[95:64];
-      default: llid_cfg_rdata = s3_entry[127:96];
-    endcase
+  // Register the word here, beside the entry, and hold it until the next access. The register block
+  // passes it straight to the crossing, so the read takes as many cycles as before.
+  always_ff @(posedge clk) begin
+    if (llid_cfg_done) begin
+      case (s3_word)
+        2'd0: llid_cfg_rdata <= s3_entry[31:0];
+        2'd1: llid_cfg_rdata <= s3_entry[63:32];
+        2'd2: llid_cfg_rdata <= s3_entry[95:64];
+        default: llid_cfg_rdata <= s3_entry[127:96];
+      endcase
+    end
   end
 
   // stage 4: profile, elapsed time and request limit
@@ -602,12 +605,14 @@ module zdba_intake
       s6_entry <= accrued_entry;
       s6_active <= s5_active;
       s6_grant <= grant;
+      s6_size_bytes <= grant;
       s6_zero <= nothing_to_grant;
       s6_overhead <= s5_overhead;
     end
   end
 
-  assign stage5_bytes = s6_grant;
+  // Feed the sizer's codeword multipliers from a copy of the grant, which spares the write-back its fanout.
+  assign stage5_bytes = s6_size_bytes;
   assign stage5_mode = s6_entry.mode;
   assign stage5_overhead = s6_overhead;
 

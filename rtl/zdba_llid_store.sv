@@ -4,6 +4,7 @@ module zdba_llid_store (
   input  logic         clk,
   input  logic         scan_mode,
 
+  // rd_data is the entry read at the previous edge, registered here
   input  logic         rd_en,
   input  logic [10:0]  rd_llid,
   output logic [127:0] rd_data,
@@ -16,8 +17,17 @@ module zdba_llid_store (
   input  logic [7:0]   clear_row
 );
 
+  // Banks whose SRAM pins face one channel share a merge register, so no select runs the length of the store.
+  localparam int GROUPS = 5;
+  localparam int GROUP_FIRST [GROUPS] = '{0, 1, 3, 5, 7};
+  localparam int GROUP_LAST [GROUPS] = '{0, 2, 4, 6, 7};
+
   logic [127:0] bank_rdata [8];
-  logic [7:0]   rd_select;
+  logic [7:0]   bank_read;
+  logic [7:0]   direct_read;
+  logic [GROUPS-1:0][103:9] group_data;
+  logic [8:0]   direct_low;
+  logic [127:104] direct_high;
 
   // bank ports
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -55,18 +65,51 @@ module zdba_llid_store (
     );
   end
 
-  // remember the bank being read
+  // remember the bank being read, once for the groups and once for the direct fields
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      rd_select <= 8'd1 << rd_llid[2:0];
+      for (int b = 0; b < 8; b++) begin
+        bank_read[b] <= rd_llid[2:0] == 3'(b);
+        direct_read[b] <= rd_llid[2:0] == 3'(b);
+      end
     end
   end
 
-  // Select the read word with a one-hot AND-OR. The bank outputs arrive late from across the store, so the mux is kept two levels deep.
-  always_comb begin
-    rd_data = '0;
+  // register the fields that only travel on (bits 103:9) beside each group of banks
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [103:9] merged;
+    always_comb begin
+      merged = '0;
+      for (int b = GROUP_FIRST[group]; b <= GROUP_LAST[group]; b++) begin
+        merged = merged | (bank_rdata[b][103:9] & {95{bank_read[b]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_data[group] <= merged;
+    end
+  end
+
+  // Register the fields that stage 3 computes with (enable, mode, profile and last update time) straight
+  // from the banks, because a second merge would not fit in front of the profile read.
+  always_ff @(posedge clk) begin
+    logic [8:0] merged_low;
+    logic [127:104] merged_high;
+    merged_low = '0;
+    merged_high = '0;
     for (int b = 0; b < 8; b++) begin
-      rd_data = rd_data | (bank_rdata[b] & {128{rd_select[b]}});
+      merged_low = merged_low | (bank_rdata[b][8:0] & {9{direct_read[b]}});
+      merged_high = merged_high | (bank_rdata[b][127:104] & {24{direct_read[b]}});
+    end
+    direct_low <= merged_low;
+    direct_high <= merged_high;
+  end
+
+  // merge the groups into the entry
+  always_comb begin
+    rd_data = {direct_high, 95'd0, direct_low};
+    for (int group = 0; group < GROUPS; group++) begin
+      rd_data[103:9] = rd_data[103:9] | group_data[group];
     end
   end
 

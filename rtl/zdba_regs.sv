@@ -309,16 +309,34 @@ module zdba_regs
     end
   end
 
+  // The intake registers an LLID word one edge after its done pulse, so only the choice is held here.
+  logic [31:0] held_rdata;
+  logic        rdata_from_llid;
+
   always_ff @(posedge clk) begin
     if (request_valid && local_access) begin
-      cfg_rdata <= local_rdata;
-    end else if (llid_wait && llid_cfg_done) begin
-      cfg_rdata <= llid_cfg_rdata;
-    end else if (map_wait && map_rd_done) begin
-      cfg_rdata <= map_rd_data;
+      held_rdata <= local_rdata;
+    end else if (map_wait && map_rd_done && !(llid_wait && llid_cfg_done)) begin
+      held_rdata <= map_rd_data;
     end else if (request_valid && access_error) begin
-      cfg_rdata <= '0;
+      held_rdata <= '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdata_from_llid <= 1'b0;
+    end else if (request_valid && local_access) begin
+      rdata_from_llid <= 1'b0;
+    end else if (llid_wait && llid_cfg_done) begin
+      rdata_from_llid <= 1'b1;
+    end else if (map_wait && map_rd_done) begin
+      rdata_from_llid <= 1'b0;
+    end else if (request_valid && access_error) begin
+      rdata_from_llid <= 1'b0;
+    end
+  end
+
+  assign cfg_rdata = rdata_from_llid ? llid_cfg_rdata : held_rdata;
 
 endmodule

@@ -324,10 +324,12 @@ module zdba_timeline #(
   logic [1:0]               search_enable;
   logic [1:0]               search_read;
   logic                     search_bonded;
-  logic [1:0][5:0]          search_offset;
   logic [5:0]               search_end_bit;
+  logic [63:0]              search_end_mask;
+  logic [1:0][63:0]         search_start_mask;
   logic [5:0]               search_span_extend;
-  logic [4:0]               search_span_shift;
+  logic [LANES-1:0]         lane_bonded;
+  logic [LANES-1:0][1:0][4:0] lane_span_shift;
   logic                     search_fit_enable;
   logic [LANES-1:0][11:0]   search_base_word;
   logic [63:0]              search_base_bits;
@@ -413,10 +415,11 @@ module zdba_timeline #(
       search_enable <= start_enable;
       search_read <= start_read;
       search_bonded <= start_bonded;
-      search_offset <= start_offset;
       search_end_bit <= horizon_held[5:0];
+      search_end_mask <= ~64'd0 << horizon_held[5:0];
+      search_start_mask[0] <= ~(~64'd0 << start_offset[0]);
+      search_start_mask[1] <= ~(~64'd0 << start_offset[1]);
       search_span_extend <= start_span_extend;
-      search_span_shift <= start_span_shift;
       search_fit_enable <= start_fit_enable;
       search_base_bits <= ~(~64'd0 << base_bit);
       for (int lane = 0; lane < LANES; lane++) begin
@@ -425,12 +428,27 @@ module zdba_timeline #(
     end
   end
 
+  // Give every lane its own copy of the search constants, because each bit drives a whole lane's word.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_bonded[lane] <= start_bonded;
+        lane_span_shift[lane][0] <= start_span_shift;
+        lane_span_shift[lane][1] <= start_span_shift;
+      end
+    end
+  end
+
   // read register and scan position
   logic                     read_valid;
   logic                     read_first;
   logic [25:0]              read_word;
-  logic [25:0]              read_end_gap;
-  logic [1:0][GAP_BITS-1:0] read_start_gap;
+  logic [LANES-1:0][3:0]    read_below_base;
+  logic [LANES-1:0][3:0]    read_at_base;
+  logic [LANES-1:0][3:0]    read_past_end;
+  logic [LANES-1:0][3:0]    read_at_end;
+  logic [1:0][LANES-1:0][1:0] read_before_start;
+  logic [1:0][LANES-1:0][1:0] read_at_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -446,17 +464,78 @@ module zdba_timeline #(
       read_word <= window_word;
       scan_word <= window_word + 26'(LANES);
       if (start) begin
-        read_end_gap <= horizon_held[31:6] - start_word;
-        read_start_gap <= start_gap;
         scan_end_gap <= horizon_less - start_word;
         scan_start_gap[0] <= start_gap[0] - GAP_BITS'(LANES);
         scan_start_gap[1] <= start_gap[1] - GAP_BITS'(LANES);
       end else begin
-        read_end_gap <= scan_end_gap;
-        read_start_gap <= scan_start_gap;
         scan_end_gap <= scan_end_gap - 26'(LANES);
         scan_start_gap[0] <= scan_start_gap[0] - GAP_BITS'(LANES);
         scan_start_gap[1] <= scan_start_gap[1] - GAP_BITS'(LANES);
+      end
+    end
+  end
+
+  // Decide at the read edge which lanes lie past or on the horizon word, so the rotation stage only
+  // selects masks. Every flag has a copy per channel and half word, because each copy drives 32 mask gates.
+  // The first window compares the start with (horizon - lane), which is no deeper than the gap itself.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_end_flag
+    logic [25:0] horizon_lane;
+    logic [25:0] first_gap;
+    logic [25:0] next_gap;
+    assign horizon_lane = horizon_held[31:6] - 26'(lane);
+    assign first_gap = horizon_lane - start_word;
+    assign next_gap = scan_end_gap - 26'(lane);
+    always_ff @(posedge clk) begin
+      if (start) begin
+        read_past_end[lane] <= {4{first_gap[25]}};
+        read_at_end[lane] <= {4{horizon_lane == start_word}};
+      end else if (do_continue) begin
+        read_past_end[lane] <= {4{next_gap[25]}};
+        read_at_end[lane] <= {4{scan_end_gap == 26'(lane)}};
+      end
+    end
+  end
+
+  // Mark lanes below the base taken at the first read. The start candidates come from a base several cycles
+  // old, and time can move 64 TQ per cycle, so they alone may lie below now + LEAD. Twelve bits of word
+  // number suffice because every window lies within about 1100 words of that base.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_base_flag
+    logic [11:0] first_base;
+    logic [11:0] first_gap;
+    logic [11:0] next_gap;
+    assign first_base = 12'((now_reg[17:0] + {lead_lane_word[lane], lead_low}) >> 6);
+    assign first_gap = start_word[11:0] - first_base;
+    assign next_gap = scan_word[11:0] - search_base_word[lane];
+    always_ff @(posedge clk) begin
+      if (start) begin
+        read_below_base[lane] <= {4{first_gap[11] && first_gap != '0}};
+        read_at_base[lane] <= {4{first_gap == '0}};
+      end else if (do_continue) begin
+        read_below_base[lane] <= {4{next_gap[11] && next_gap != '0}};
+        read_at_base[lane] <= {4{next_gap == '0}};
+      end
+    end
+  end
+
+  // mark lanes wholly or partly before each channel's start, or on a channel not searched
+  for (genvar channel = 0; channel < 2; channel++) begin : g_start_flag
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [GAP_BITS-1:0] first_gap;
+      logic [GAP_BITS-1:0] next_gap;
+      logic                first_off;
+      logic                next_off;
+      assign first_gap = start_gap[channel] - GAP_BITS'(lane);
+      assign next_gap = scan_start_gap[channel] - GAP_BITS'(lane);
+      assign first_off = !start_enable[channel] || (!first_gap[GAP_BITS-1] && first_gap != '0);
+      assign next_off = !search_enable[channel] || (!next_gap[GAP_BITS-1] && next_gap != '0);
+      always_ff @(posedge clk) begin
+        if (start) begin
+          read_before_start[channel][lane] <= {2{first_off}};
+          read_at_start[channel][lane] <= {2{first_gap == '0}};
+        end else if (do_continue) begin
+          read_before_start[channel][lane] <= {2{next_off}};
+          read_at_start[channel][lane] <= {2{next_gap == '0}};
+        end
       end
     end
   end
@@ -541,60 +620,54 @@ module zdba_timeline #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rotate
     logic [2:0] bank;
-    logic [63:0] horizon_mask;
-    logic [25:0] end_gap;
-    logic [11:0] base_gap;
-    logic [63:0] base_mask;
     assign bank = read_word[2:0] + 3'(lane);
-    assign end_gap = read_end_gap - 26'(lane);
-    assign base_gap = read_word[11:0] - search_base_word[lane];
-
-    // Mask quanta below the base taken at the first read as granted. The start candidates come from a base
-    // several cycles old, and time can move 64 TQ per cycle, so they alone may lie below now + LEAD.
-    // Twelve bits of word number suffice because every window lies within about 1100 words of that base.
-    always_comb begin
-      if (read_word[11:0] == search_base_word[lane]) begin
-        base_mask = search_base_bits;
-      end else if (base_gap[11]) begin
-        base_mask = ~64'd0;
-      end else begin
-        base_mask = '0;
-      end
-    end
-
-    // treat quanta at or after the horizon as granted
-    always_comb begin
-      if (!end_gap[25] && end_gap != '0) begin
-        horizon_mask = '0;
-      end else if (end_gap == '0) begin
-        horizon_mask = ~64'd0 << search_end_bit;
-      end else begin
-        horizon_mask = ~64'd0;
-      end
-    end
 
     for (genvar channel = 0; channel < 2; channel++) begin : g_channel
       logic [63:0] start_mask;
-      logic [GAP_BITS-1:0] start_gap_lane;
+      logic [63:0] base_mask;
+      logic [63:0] horizon_mask;
       assign lane_raw[channel][lane] = forward_data[channel][bank];
-      assign start_gap_lane = read_start_gap[channel] - GAP_BITS'(lane);
 
-      // treat quanta before the channel's start as granted
-      always_comb begin
-        if (!start_gap_lane[GAP_BITS-1] && start_gap_lane != '0) begin
-          start_mask = ~64'd0;
-        end else if (start_gap_lane == '0) begin
-          start_mask = ~(~64'd0 << search_offset[channel]);
-        end else begin
-          start_mask = '0;
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        // treat quanta before the channel's start, or on a channel not searched, as granted
+        always_comb begin
+          if (read_before_start[channel][lane][half]) begin
+            start_mask[half * 32 +: 32] = ~32'd0;
+          end else if (read_at_start[channel][lane][half]) begin
+            start_mask[half * 32 +: 32] = search_start_mask[channel][half * 32 +: 32];
+          end else begin
+            start_mask[half * 32 +: 32] = '0;
+          end
+        end
+
+        // treat quanta below the search base as granted
+        always_comb begin
+          if (read_below_base[lane][channel * 2 + half]) begin
+            base_mask[half * 32 +: 32] = ~32'd0;
+          end else if (read_at_base[lane][channel * 2 + half]) begin
+            base_mask[half * 32 +: 32] = search_base_bits[half * 32 +: 32];
+          end else begin
+            base_mask[half * 32 +: 32] = '0;
+          end
+        end
+
+        // treat quanta at or after the horizon as granted
+        always_comb begin
+          if (read_past_end[lane][channel * 2 + half]) begin
+            horizon_mask[half * 32 +: 32] = ~32'd0;
+          end else if (read_at_end[lane][channel * 2 + half]) begin
+            horizon_mask[half * 32 +: 32] = search_end_mask[half * 32 +: 32];
+          end else begin
+            horizon_mask[half * 32 +: 32] = '0;
+          end
         end
       end
 
       if (channel == 0) begin : g_first
-        assign lane_word[channel][lane] = forward_data[0][bank] | ({64{search_bonded}} & forward_data[1][bank])
-                                          | start_mask | base_mask | horizon_mask | {64{!search_enable[0]}};
+        assign lane_word[channel][lane] = forward_data[0][bank] | ({64{lane_bonded[lane]}} & forward_data[1][bank])
+                                          | start_mask | base_mask | horizon_mask;
       end else begin : g_second
-        assign lane_word[channel][lane] = forward_data[1][bank] | start_mask | base_mask | horizon_mask | {64{!search_enable[1]}};
+        assign lane_word[channel][lane] = forward_data[1][bank] | start_mask | base_mask | horizon_mask;
       end
     end
   end
@@ -604,7 +677,7 @@ module zdba_timeline #(
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_pair
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign lane_pair_free[channel][lane] = ~lane_word[channel][lane] & (~lane_word[channel][lane] >> search_span_shift);
+      assign lane_pair_free[channel][lane] = ~lane_word[channel][lane] & (~lane_word[channel][lane] >> lane_span_shift[lane][channel]);
     end
   end
 
