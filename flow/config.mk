@@ -52,9 +52,16 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair margins
+# Slew and load at sign-off's extraction came out above the estimates of repair, so repair
+# keeps a fifth of each limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # scan
 export SCAN_CHAINS = 16
@@ -62,3 +69,7 @@ export SCAN_GROUPS = 4
 export SCAN_EXCLUDE =
 export SCAN_SYNC_FIRST_STAGE = *u_stage1
 export SCAN_HANDOFF = $(WORK_HOME)/scan_chains.json
+
+
+# later stages, whose settings change only their own stages
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
