@@ -76,7 +76,7 @@ set height_step [expr {double($row_dbu / [gcd $row_dbu $pitch_dbu] * $pitch_dbu)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {$height_step * round(sqrt($core_area / $aspect) / $height_step)}]
 
-# keep room for the LLID store and its intake band, and for the timeline columns and the band below them
+# keep room for the LLID store and its intake band, and for the two timeline rows and the band between them
 # The width follows from the height and the area, so the rounding of the height and a taller core
 # for the macros change the aspect and never the starting utilization.
 set store_master [find_master fakeram_256x128]
@@ -84,15 +84,12 @@ set timeline_master [find_master fakeram7_128x64]
 set store_macro_width [expr {double([$store_master getWidth]) / $dbu}]
 set store_height [expr {double([$store_master getHeight]) / $dbu}]
 set timeline_macro_width [expr {double([$timeline_master getWidth]) / $dbu}]
-set column_height [expr {4.0 * [$timeline_master getHeight] / $dbu}]
+set timeline_height [expr {double([$timeline_master getHeight]) / $dbu}]
 
-# Columns 1 and 2 stand back to back, so the only horizontal layer across them is M6. A gap
-# between their two pairs lets M2 and M4 cross from one logic channel to the other.
-set pair_gap 8.0
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set least_band 10.0
-set least_height [expr {max(max($store_height, $column_height) + $halo_y + $least_band, $column_height + $pair_gap + $halo_y)}]
+set least_height [expr {max($store_height, 2 * $timeline_height + $halo_y) + $halo_y + $least_band}]
 if {$core_height < $least_height} {
   puts [format "A core of %.1f um is too low for the macros; using %.1f um" $core_height $least_height]
   set core_height [expr {$height_step * ceil($least_height / $height_step)}]
@@ -129,46 +126,41 @@ set other_area [expr {$cell_area - $west_area - $intake_area - $timeline_area}]
 
 set store_channel 12.0
 set store_width [expr {8 * $store_macro_width + 3 * $store_channel}]
-set columns_width [expr {4 * $timeline_macro_width}]
-set free_width [expr {$core_width - $store_width - $columns_width}]
+set free_width [expr {$core_width - $store_width}]
 
-# cells that the bands over the LLID store and under the timeline columns take
+# area that the timeline pairs and their halos take from the rows
+set timeline_blocked [expr {8 * (2 * $timeline_macro_width + 2 * $halo_x) * ($timeline_height + $halo_y)}]
+
+# cells that the band over the LLID store takes
 set intake_band [expr {$store_width * ($core_height - $store_height - $halo_y)}]
-set timeline_band [expr {$columns_width * ($core_height - $column_height - $halo_y) - 2 * $timeline_macro_width * $pair_gap}]
-set density [expr {$cell_area / ($free_width * $core_height + $intake_band + $timeline_band)}]
+set density [expr {$cell_area / ($free_width * $core_height - $timeline_blocked + $intake_band)}]
 set intake_spill [expr {max(0.0, $intake_area - $density * $intake_band)}]
-set timeline_rest [expr {max(0.0, $timeline_area - $density * $timeline_band)}]
 
-# share out the free width by the cells that each region must hold, after the halos
-# The west band has a halo on its east side, each logic channel and the sizer band on both.
-set needs [dict create \
-  west $west_area \
-  channel [expr {$timeline_rest / 2}] \
-  sizer [expr {$other_area + $intake_spill}]]
-set counts [dict create west 1 channel 2 sizer 1]
-set halos [dict create west $halo_x channel [expr {2 * $halo_x}] sizer [expr {2 * $halo_x}]]
-set least_width [expr {2 * $halo_x + $least_band}]
-set room [expr {$free_width - $halo_x - 2 * 2 * $halo_x - 2 * $halo_x}]
+# share out the free width at one cell density, after the halos and the timeline pairs
+# The west band has a halo on its east side, the sizer band on both, and the timeline region
+# on its west side.
+set needs [dict create west $west_area sizer [expr {$other_area + $intake_spill}] timeline $timeline_area]
+set fixed [dict create west $halo_x sizer [expr {2 * $halo_x}] timeline [expr {$halo_x + $timeline_blocked / $core_height}]]
 set total_need 0.0
+set total_fixed 0.0
 dict for {region need} $needs {
-  set total_need [expr {$total_need + [dict get $counts $region] * $need}]
+  set total_need [expr {$total_need + $need}]
+  set total_fixed [expr {$total_fixed + [dict get $fixed $region]}]
 }
+set band_density [expr {$total_need / ($core_height * ($free_width - $total_fixed))}]
+set least_width [expr {2 * $halo_x + $least_band}]
 set widths {}
 dict for {region need} $needs {
-  dict set widths $region [expr {max($least_width, [dict get $halos $region] + $room * $need / $total_need)}]
+  dict set widths $region [expr {[dict get $fixed $region] + $need / ($band_density * $core_height)}]
 }
 
-# give back what the least widths took from the others
-set excess [expr {-$free_width}]
-dict for {region width} $widths {
-  set excess [expr {$excess + [dict get $counts $region] * $width}]
-}
-set sizer_width [expr {[dict get $widths sizer] - $excess}]
+# give the west band its least width at the cost of the sizer band
+set west_width [expr {max($least_width, [dict get $widths west])}]
+set timeline_width [dict get $widths timeline]
+set sizer_width [expr {$free_width - $west_width - $timeline_width}]
 if {$sizer_width < $least_width} {
   puts [format "Warning: the sizer band is only %.1f um wide" $sizer_width]
 }
-set west_width [dict get $widths west]
-set timeline_channel [dict get $widths channel]
 
 # report
 puts [format "Cells %.0f um2 (scan flops counted), macros %d of %.0f um2" $cell_area $macro_count $macro_area]
@@ -180,8 +172,8 @@ puts [format "Aspect %.2f to 1" [expr {$core_width / $core_height}]]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Utilization of cells and macros over the core %.1f%%" [expr {100.0 * $start_utilization}]]
 puts [format "Cell density in the free area %.2f" $density]
-puts [format "West band %.1f um, LLID store %.1f um, sizer band %.1f um, timeline %.1f um (logic channels %.1f um)" \
-  $west_width $store_width $sizer_width [expr {$columns_width + 2 * $timeline_channel}] $timeline_channel]
+puts [format "West band %.1f um, LLID store %.1f um, sizer band %.1f um, timeline %.1f um" \
+  $west_width $store_width $sizer_width $timeline_width]
 puts [format "Intake band %.1f um high holds %.0f of %.0f um2 of intake cells" \
   [expr {$core_height - $store_height - $halo_y}] [expr {$intake_area - $intake_spill}] $intake_area]
 
@@ -192,6 +184,5 @@ puts $out "export CORE_AREA = $margin $margin [format %.3f [expr {$margin + $cor
 puts $out "export FLOORPLAN_UTILIZATION = [format %.4f $start_utilization]"
 puts $out "export FLOORPLAN_WEST_BAND = [format %.3f $west_width]"
 puts $out "export FLOORPLAN_STORE_CHANNEL = [format %.3f $store_channel]"
-puts $out "export FLOORPLAN_TIMELINE_CHANNEL = [format %.3f $timeline_channel]"
-puts $out "export FLOORPLAN_PAIR_GAP = [format %.3f $pair_gap]"
+puts $out "export FLOORPLAN_TIMELINE_WIDTH = [format %.3f $timeline_width]"
 close $out

@@ -46,7 +46,10 @@ set store_width [expr {double([$store_master getWidth]) / $dbu}]
 set timeline_master [[dict get $timeline 0,0] getMaster]
 set timeline_width [expr {double([$timeline_master getWidth]) / $dbu}]
 set timeline_height [expr {double([$timeline_master getHeight]) / $dbu}]
-set abut_width [expr {$site_width * ceil($store_width / $site_width)}]
+# Macros that stand side by side keep at least 0.1 um between them, because their M4
+# obstructions broke the spacing rules at the 0.02 um that the site grid left.
+set side_gap 0.1
+set abut_width [expr {$site_width * ceil(($store_width + $side_gap) / $site_width)}]
 
 # LLID store: back-to-back pairs on the south edge, pins facing the channels between pairs
 # An even bank faces west (R0) and the odd bank beside it faces east (MY).
@@ -58,32 +61,29 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$x + 2 * $abut_width + $::env(FLOORPLAN_STORE_CHANNEL)}]
 }
 
-# timeline: four columns on the north edge, flush with the east edge
-# Column k holds banks 2k and 2k+1, channel 0 above channel 1. Columns 0 and 1 face the west logic
-# channel, columns 2 and 3 the east one, and columns 1 and 2 stand back to back with a routing gap
-# between their two pairs.
+# timeline: two rows of eight, channel 0 on the north edge and channel 1 on the south edge
+# Bank b of channel 0 stands directly above bank b of channel 1, so the lanes, rotators and
+# write-back logic lie in the band between the rows. Banks pair back to back as in the LLID
+# store, and each pair's pins face a channel. Rows block M2 to M4 over only 43 um of the
+# height at any x, and none at the channel between banks 3 and 4, where the rotation crosses
+# from one half of the banks to the other.
 puts "Timeline"
-set channel_width $::env(FLOORPLAN_TIMELINE_CHANNEL)
-set abut_width [expr {$site_width * ceil($timeline_width / $site_width)}]
-set column_x [list]
-set x3 [expr {$core_x1 - $abut_width}]
-set x2 [expr {$x3 - $channel_width - $abut_width}]
-set x1 [expr {$x2 - $abut_width}]
-set x0 [expr {$x1 - $channel_width - $abut_width}]
-set column_x [list $x0 $x1 $x2 $x3]
-set column_orient {MY R0 MY R0}
-for {set column 0} {$column < 4} {incr column} {
-  set y [expr {$core_y1 - $timeline_height}]
-  foreach bank [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-    foreach channel {0 1} {
-      place_sram [dict get $timeline $channel,$bank] [lindex $column_x $column] $y [lindex $column_orient $column]
-      set y [expr {$y - $timeline_height}]
-    }
-    if {$column == 1 || $column == 2} {
-      set y [expr {$y - $::env(FLOORPLAN_PAIR_GAP)}]
-    }
+set abut_width [expr {$site_width * ceil(($timeline_width + $side_gap) / $site_width)}]
+set row_x0 [expr {$core_x1 - $::env(FLOORPLAN_TIMELINE_WIDTH) + $::env(MACRO_ROWS_HALO_X)}]
+# The two end gaps, where one SRAM's pins face the sizer band or the core edge, take 0.6 of a
+# channel each, which keeps them over 10 um.
+set end_share 0.6
+set channel_width [expr {($core_x1 - $row_x0 - 4 * ($abut_width + $timeline_width)) / (3 + 2 * $end_share)}]
+set row_y [dict create 0 [expr {$core_y1 - $timeline_height}] 1 $core_y0]
+set x [expr {$row_x0 + $end_share * $channel_width}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  foreach channel {0 1} {
+    place_sram [dict get $timeline $channel,[expr {2 * $pair}]] $x [dict get $row_y $channel] R0
+    place_sram [dict get $timeline $channel,[expr {2 * $pair + 1}]] [expr {$x + $abut_width}] [dict get $row_y $channel] MY
   }
+  set x [expr {$x + $abut_width + $timeline_width + $channel_width}]
 }
+puts [format "  pin channels %.2f um" $channel_width]
 
 # soft blockages in narrow channels
 # Gaps under 10 um between macros, or between a macro and the core edge, take no logic from the
@@ -144,3 +144,51 @@ for {set pair 0} {$pair < 3} {incr pair} {
   incr hard
 }
 puts "Placement blockages in LLID store pin channels: $hard"
+
+# fences for the sizer and the grant output
+# Left free, the global placer took the sizer into the west band, 190 um from the timeline,
+# and the grant output with it, 400 um from its pins. The sizer gets a strip of the sizer
+# band beside the LLID store, and the grant output a strip along the foot of the band
+# between the timeline rows, over its pins.
+proc unit_area {block pattern} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      lappend insts $inst
+    }
+  }
+  return [list $area $insts]
+}
+
+proc fence {block name box insts} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "  %-12s %5d cells in %.2f %.2f %.2f %.2f" $name [llength $insts] {*}$box]
+}
+
+# The strips take the units' cells at a density of 0.5, which leaves room for repair.
+set fence_density 0.5
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+puts "Fences"
+set store_x1 [tcl::mathfunc::max {*}[lmap box [lrange $boxes 0 7] {expr {double([lindex $box 2]) / $dbu}}]]
+lassign [unit_area $block {^u_sizer[./]}] area insts
+set x0 [expr {$store_x1 + $::env(MACRO_ROWS_HALO_X)}]
+set width [expr {$site_width * ceil($area / $fence_density / ($core_y1 - $core_y0) / $site_width)}]
+fence $block sizer [list $x0 $core_y0 [expr {$x0 + $width}] $core_y1] $insts
+
+lassign [unit_area $block {^u_grant_out[./]}] area insts
+set x0 [expr {$row_x0 + $end_share * $channel_width}]
+set x1 [expr {$core_x1 - $end_share * $channel_width}]
+set y0 [expr {$core_y0 + $row_height * ceil(($timeline_height + $::env(MACRO_ROWS_HALO_Y)) / $row_height)}]
+set height [expr {$row_height * ceil($area / $fence_density / ($x1 - $x0) / $row_height)}]
+fence $block grant_out [list $x0 $y0 $x1 [expr {$y0 + $height}]] $insts
