@@ -78,8 +78,11 @@ module zdba_grant_out
     end
   end
 
+  // Every push writes the slot at the write pointer, which is free whenever a push can
+  // come, so the store's enables do not wait for gnt_ready. Only the pointer decides
+  // whether the slot was taken.
   always_ff @(posedge clk) begin
-    if (push_store) begin
+    if (push) begin
       store[write_ptr] <= grant;
     end
   end

@@ -80,31 +80,68 @@ module zdba_timeline #(
   // expiry clearing
   logic [25:0] clear_word;
   logic [25:0] clear_gap;
-  logic [25:0] clear_target;
   logic        clear_want;
+  logic        clear_wide;
   logic        clear_last;
   logic        do_clear;
 
   assign clear_gap = now_word - clear_word;
-  assign clear_target = clear_word + 26'd1;
 
-  // register the need to clear, allowing for the word cleared at this edge
+  // Clear eight words, one in every bank, at an edge when all eight lie behind now. Under full load clearing
+  // can get as few as one edge in four, and one word an edge would fall behind a time that moves 64 TQ a cycle.
   always_ff @(posedge clk) begin
     if (!init_finished) begin
       clear_want <= 1'b0;
+      clear_wide <= 1'b0;
+    end else if (do_clear && clear_wide) begin
+      clear_want <= !clear_gap[25] && clear_gap > 26'd9;
+      clear_wide <= !clear_gap[25] && clear_gap > 26'd16;
     end else if (do_clear) begin
       clear_want <= !clear_gap[25] && clear_gap > 26'd2;
+      clear_wide <= !clear_gap[25] && clear_gap > 26'd9;
     end else begin
       clear_want <= !clear_gap[25] && clear_gap > 26'd1;
+      clear_wide <= !clear_gap[25] && clear_gap > 26'd8;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!init_finished) begin
       clear_word <= now_word - 26'd1;
+    end else if (do_clear && clear_wide) begin
+      clear_word <= clear_word + 26'd8;
     end else if (do_clear) begin
-      clear_word <= clear_target;
+      clear_word <= clear_word + 26'd1;
     end
+  end
+
+  // Keep the first word to clear (clear_word + 1) and the row after it in registers, so that no add
+  // lies on the bank address path.
+  logic [9:0]      clear_first;
+  logic [9:0]      clear_first_next;
+  logic [6:0]      clear_row_after;
+  logic [7:0][6:0] clear_bank_row;
+
+  always_comb begin
+    if (!init_finished) begin
+      clear_first_next = now_word[9:0];
+    end else if (do_clear && clear_wide) begin
+      clear_first_next = clear_first + 10'd8;
+    end else if (do_clear) begin
+      clear_first_next = clear_first + 10'd1;
+    end else begin
+      clear_first_next = clear_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_first <= clear_first_next;
+    clear_row_after <= clear_first_next[9:3] + 7'd1;
+  end
+
+  // take each bank's row from the eight words after clear_word
+  for (genvar bank = 0; bank < 8; bank++) begin : g_clear_row
+    assign clear_bank_row[bank] = 4'(bank) < 4'(clear_first[2:0]) ? clear_row_after : clear_first[9:3];
   end
 
   always_ff @(posedge clk) begin
@@ -559,7 +596,7 @@ module zdba_timeline #(
         end else if (write_valid) begin
           bank_enable[channel][bank] = write_enable[channel][bank];
         end else if (do_clear) begin
-          bank_enable[channel][bank] = clear_target[2:0] == 3'(bank);
+          bank_enable[channel][bank] = clear_wide || clear_first[2:0] == 3'(bank);
         end else if (map_accept) begin
           bank_enable[channel][bank] = map_rd_word[2:0] == 3'(bank) && map_rd_channel == 1'(channel);
         end else begin
@@ -573,7 +610,7 @@ module zdba_timeline #(
       end else if (write_valid) begin
         bank_address[bank] = write_row[bank];
       end else if (do_clear) begin
-        bank_address[bank] = clear_target[9:3];
+        bank_address[bank] = clear_bank_row[bank];
       end else if (map_accept) begin
         bank_address[bank] = map_rd_word[9:3];
       end else begin

@@ -1344,6 +1344,8 @@ package zdba_bench;
 
     task run_config();
       logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] expected;
       logic [31:0] patterns [4];
       ahb_result_t result;
       int seen [3][2];
@@ -1452,6 +1454,22 @@ package zdba_bench;
       if (value !== 32'h0FFF_FFFF) fail($sformatf("profile word read behind its write gives %08h", value));
       reg_write(LEAD, 2048);
       resume_scheduling();
+
+      // The read can reach the crossing while the write's acknowledge is still high in the fabric, depending on
+      // the phase of the two clocks. Repeat the pair with idle gaps of 0 to 3 fabric cycles so that every phase occurs.
+      note("back-to-back core accesses at every clock phase");
+      for (int i = 0; i < 32; i++) begin
+        fab_step(i % 4);
+        data = $urandom;
+        if (i % 2 == 0) begin
+          ahb_pipelined(profile_address(8 + i % 8, i / 16), data, profile_address(8 + i % 8, i / 16), value);
+          expected = (i / 16 == 0) ? data : {4'd0, data[27:0]};
+        end else begin
+          ahb_pipelined(llid_address(300 + i, 1), data, llid_address(300 + i, 1), value);
+          expected = model.entry_word(300 + i, 1);
+        end
+        if (value !== expected) fail($sformatf("read behind a write in pair %0d gives %08h, expected %08h", i, value, expected));
+      end
 
       // a transfer held by another slave's wait states
       note("bus ready held low by another slave");
@@ -1566,6 +1584,25 @@ package zdba_bench;
       set_time_mode(TIME_HOLD);
       if (pins.mpcp_time[31]) fail("bench: the time did not cross 2^32");
       settle();
+
+      // Load the timeline while the time runs at its fastest, 64 TQ a cycle, then probe a fit that ends exactly
+      // at the horizon. The probe can fit only if expiry clearing kept pace, because a lagging clear pulls the
+      // horizon in.
+      note("fit at the horizon after full load at 64 TQ per cycle");
+      reg_write(HORIZON_GUARD, 0);
+      setup_length(20, 0, 1, 13);
+      set_credits(20, 20'hFFFFF, 0, 0);
+      set_time_step(64);
+      set_time_remaining(-1);
+      set_time_mode(TIME_STEP);
+      for (int i = 0; i < 300; i++) send_bytes(10 + $urandom_range(5), $urandom_range(2000, 1), random_time());
+      wait_idle("fast time");
+      settle();
+      set_exact_mode(1);
+      horizon = horizon_end(pins.mpcp_time, 16'd0);
+      set_lead(int'(time_diff(horizon, pins.mpcp_time) - 13));
+      send_bytes(20, 100, 0);
+      wait_idle("fit after fast time", 2000);
 
       // probes at the horizon: one fit ending exactly there, then none
       note("fits at the horizon with small guards");
