@@ -73,7 +73,9 @@
       "+test=config",
       "+test=horizon",
       "+test=resets",
-      "+test=shift"
+      "+test=shift",
+      "+test=credits",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",
