@@ -203,3 +203,29 @@ testbench against the whole RTL.
      - The interface specification requires the bus to stay idle for three
        ``fab_clk`` cycles after ``fab_rst_n`` rises.
      - ``+test=resets``
+   * - With the timeline SRAMs in four columns of four, the two middle
+       columns stood back to back as a wall that only M6 crossed, while the
+       rotation carries half of all bank words across it. Global routing
+       overflowed on 29,922 tracks, and the clock tree beside the wall lost
+       its balance in routing (skew 16 ps after the tree, 160 ps after
+       routing).
+     - serious
+     - The timeline SRAMs stand in two rows of eight along the north and
+       south edges, with channel-0 bank b above channel-1 bank b, and the
+       logic in the band between the rows.
+     - global route and clock report of the layout flow
+   * - Under full load with ``mpcp_time`` advancing 32 TQ a cycle, clearing
+       got one edge in four and cleared one word at a time, so it fell up to
+       905 words behind. The lagging clear pulled the horizon in, and a
+       search whose fit ended at the horizon returned no fit.
+     - serious
+     - Clearing zeroes eight words at one edge, one in each bank, whenever
+       all eight lie behind ``now``.
+     - ``+test=horizon`` (fit at the horizon after a fast-time load)
+   * - Every write is stored in the grant output FIFO's free slot whether or
+       not the output register takes the grant, so the store's enables no
+       longer wait for ``gnt_ready``, whose input budget left 480 ps for the
+       enables of 512 flops.
+     - minor
+     - Only the write pointer decides whether the slot was taken.
+     - ``+test=backpressure``, global route timing

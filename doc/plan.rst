@@ -560,21 +560,24 @@ After a write on channel c:
 Expiry clearing and initialization
 ----------------------------------
 
-Whenever clr < w_now - 1, the timeline zeroes ring word clr + 1 on both
-channels and advances clr by one, at most one word each cycle. The words that
-clearing writes lie behind ``now`` and every span lies at or after base, so
-clearing and write-back never touch one word. After a core reset the 16 banks
-are cleared in parallel, one row each cycle for 128 cycles, and then
+Whenever clr < w_now - 1, the timeline zeroes ring words behind ``now`` on both
+channels. When the eight words clr + 1 to clr + 8 all lie behind ``now``, it
+zeroes all eight at one edge, one in each bank, and advances clr by eight.
+Otherwise it zeroes the single word clr + 1 and advances clr by one. The words
+that clearing writes lie behind ``now`` and every span lies at or after base,
+so clearing and write-back never touch one word. After a core reset the 16
+banks are cleared in parallel, one row each cycle for 128 cycles, and then
 clr = w_now - 1.
 
 Clearing needs one edge every 64 TQ (about 1,126 cycles) in normal operation.
 It takes an edge that would otherwise carry a speculative read of a later
 window, never the first read of a search and never a write edge, and that
 search reads the window one cycle later. Clearing never takes two edges in a
-row while a search runs, so it keeps pace under full load. ``mpcp_time`` may
-advance by at most 64 TQ (one word) each cycle for clearing to keep pace.
-Faster jumps are safe, but give no-fit results until clearing catches up,
-because a lagging clr pulls the horizon in.
+row while a search runs, so under full load it gets at least one edge in four.
+With eight words at an edge, that keeps pace while ``mpcp_time`` advances by up
+to 64 TQ (one word) each cycle, and clr then trails ``now`` by at most about 16
+words, which pulls the horizon in by as much. Faster jumps are safe, but give
+no-fit results until clearing catches up.
 
 Map reads
 ---------
@@ -715,8 +718,8 @@ again from the first synthesis. The cell area is an estimate before synthesis.
      - sizer, request queue, search control
    * - Timeline
      - 165 um
-     - 16 x 128x64 SRAM in four columns with two logic channels, combine and
-       grant output along the south side
+     - 16 x 128x64 SRAM in two rows of eight, lanes, rotators, write-back,
+       combine and grant output in the band between the rows
 
 The LLID SRAMs have all signal pins on their west edge in M4. They stand in
 back-to-back pairs (banks 0 and 1, 2 and 3, 4 and 5, 6 and 7), with the west
@@ -727,16 +730,23 @@ The width is 8 x 16.72 = 134 um of macros, 3 x 12 = 36 um of channels and about
 of 84 um leaves a band of 19 um above them, after a 5 um halo, for the intake,
 under the report pins.
 
-The timeline columns hold banks 0 and 1, 2 and 3, 4 and 5, and 6 and 7, west to
-east. Each column is four SRAMs high (86.4 um), flush with the north edge, with
-channel-0 bank b directly above channel-1 bank b. The first column is mirrored
-and the second unmirrored, so their pins face a 39 um logic channel between
-them that holds lanes, rotators and write-back logic. The third and fourth
-columns repeat this around the second channel, and the fourth is flush with the
-east edge. The width is 4 x 16.72 = 67 um of macros, 2 x 39 = 78 um of channels
-and about 20 um of halos and spacing. The band left along the south side, about
-16 um after the halo, holds the combine and ``zdba_grant_out``. No bank-to-lane
-wire is longer than about 100 um.
+The timeline SRAMs stand in two rows of eight. Channel 0 lies along the north
+edge and channel 1 along the south edge, and channel-0 bank b stands directly
+above channel-1 bank b. Each row holds four back-to-back pairs (banks 0 and 1,
+2 and 3, 4 and 5, 6 and 7, west to east), unmirrored bank to the west, so every
+pair's pins face outwards into a pin channel of about 19 um. The two end gaps,
+where bank 0 faces the sizer band and bank 7 the east edge, are about 11 um wide.
+The band between the rows, about 55 um high after the halos, holds the lanes,
+the rotators, the write-back logic, the combine and ``zdba_grant_out``. The rows
+block M2 to M4 over 43 um of the height at any x, and over none of it at the pin
+channel between banks 3 and 4, where the rotation carries half of the words from
+one half of the banks to the other.
+
+Four columns of four SRAMs were tried first. Columns 1 and 2 then stood back to
+back as a wall 33 um wide and 86 um high, which only M6 could cross, and global
+routing overflowed on 29,922 tracks (20,682 of them on M6) over that wall, with
+clock skew in the group beside it rising from 16 ps after the tree to 160 ps
+after routing.
 
 Macros sit on the manufacturing grid, flush with the core edge where they meet
 it, with halos of at least 5 um and soft blockages in channels narrower than
