@@ -18,6 +18,11 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# time the functional clocks alone
+# The layout constraints leave scan_mode free, so without this the arrivals would be the later
+# of the core and the test clock.
+set_case_analysis 0 [get_ports scan_mode]
+
 # late arrival at SS and early arrival at FF of every scan flop's clock pin
 # With both corners loaded, the max arrival is the slow corner's and the min the fast one's.
 set arrivals {}
@@ -92,3 +97,5 @@ close $out
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 report_clock_latency
+
+unset_case_analysis [get_ports scan_mode]

@@ -183,12 +183,37 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 
 # place each core root mux at the centre of its group, where the clock tree starts
+# A centre that falls on an SRAM or its halo moves to the nearer side of it.
+set halo [expr {round(5.5 * $dbu)}]
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+    lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+}
+set merged {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x0 x1
+  if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+  } else {
+    lappend merged $span
+  }
+}
 for {set group 0} {$group < $group_count} {incr group} {
   set root_cell [$block findInst [dict get $root_cells core_root_$group]]
-  set x [expr {([lindex $edges $group] + [lindex $edges [expr {$group + 1}]]) / 2.0}]
-  set y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-  $root_cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set x [expr {round(([lindex $edges $group] + [lindex $edges [expr {$group + 1}]]) / 2.0 * $dbu)}]
+  foreach span $merged {
+    lassign $span x0 x1
+    if {$x >= $x0 && $x <= $x1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - [[$root_cell getMaster] getWidth] : $x1}]
+    }
+  }
+  $root_cell setLocation $x $y
   $root_cell setPlacementStatus PLACED
+  puts [format "  core root %d at %.2f %.2f um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # order flops along a snake through bands of the core, west to east in even bands
@@ -265,7 +290,6 @@ puts $handoff "  \],\n  \"chains\": \["
 # stitch each chain from its scan_in port to the input of its scan_out gate
 set lockups 0
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set scan_mode [[$block findBTerm scan_mode] getNet]
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
   set group [expr {$index / $per_group}]
@@ -301,18 +325,30 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend names [$inst getName]
   }
 
-  # the tail drives the scan_out gate's free input in place of its tie
+  # the tail drives the scan_out gate's tied input
+  # The gate stands behind the port's buffer, and its other input is scan_mode through
+  # buffers, so the tied input is found by its tie cell.
   set gate [net_driver [$tail_port getNet]]
+  if {$gate ne "NULL" && [string match {scan_out_buffer_*} [$gate getName]]} {
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
   if {$gate eq "NULL"} {
     error "no gate drives scan_out\[$index\]"
   }
   set tie_net NULL
   foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $scan_mode} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [net_driver [$iterm getNet]]
+    if {$source ne "NULL" && [string match {TIELO*} [[$source getMaster] getName]]} {
       set tie_net [$iterm getNet]
       $iterm disconnect
       $iterm connect $previous_net
     }
+  }
+  if {$tie_net eq "NULL"} {
+    error "the scan_out\[$index\] gate [$gate getName] has no tied input"
   }
 
   # drop the tie cell once nothing reads it

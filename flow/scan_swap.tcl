@@ -89,3 +89,48 @@ dict for {name net} $ties {
   }
 }
 puts "Clock gates joined to the scan enable: $joined, tie cells dropped: $dropped"
+
+# buffer the scan outputs
+# Each scan_out port is driven straight by its chain's AND gate, which the flow's port
+# buffering passes by, so every port gets a buffer of its own between gate and pin.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "[$bterm getName] has no driver"
+  }
+  set index [regsub -all {[^0-9]} [$bterm getName] ""]
+  set gate_net [odb::dbNet_create $block scan_out_gate_$index]
+  $driver disconnect
+  $driver connect $gate_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  incr buffered
+}
+puts "Scan outputs buffered: $buffered"
+
+# keep the stagger delay lines
+# Their hold buffers are on the dont-use list, so repair removed all 24 and the group
+# test clocks lost their stagger.
+set kept_delays 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset[./]u_delay_\d+[./]} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_delays
+  }
+}
+if {$kept_delays == 0} {
+  error "no stagger delay line cells found"
+}
+puts "Stagger delay line cells kept: $kept_delays"
