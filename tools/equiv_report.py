@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Verdict of an equivalence job."""
+
+import argparse
+import json
+import sys
+
+
+def load(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def differing(report):
+    if report.get("verdict") == "EQUIVALENT":
+        return 0
+    return report.get("diagnosis", {}).get("failing_found", 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
+    parser.add_argument("--beyond", help="report of the unchanged netlist, for --expect different")
+    parser.add_argument("--pending", help="open items of the project")
+    parser.add_argument("--row", help="the row of --pending that keeps a missing proof open")
+    args = parser.parse_args()
+
+    try:
+        report = load(args.report)
+    except (OSError, ValueError) as error:
+        sys.exit(f"{args.name}: no report ({error})")
+    verdict = report.get("verdict", "none")
+    print(f"{args.name}: {verdict} (exit {report.get('exit_code')}) in {report['resources']['wall_s']:.0f} s")
+    print(f"{args.name}: {report.get('why') or 'no difference'}")
+    for assumption in report.get("assumes", []):
+        print(f"{args.name}: assumes {assumption}")
+
+    # a pass needs the tool's own word, and only a listed row keeps a miss open
+    if args.expect == "equivalent":
+        if verdict == "EQUIVALENT":
+            sys.exit(0)
+        if args.pending and args.row:
+            with open(args.pending) as handle:
+                rows = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
+            for row in rows:
+                if row[0] == args.row:
+                    print(f"{args.name}: OPEN, not proved, listed as {args.row}: {row[1].strip() if len(row) > 1 else ''}")
+                    sys.exit(0)
+        sys.exit(1)
+
+    # The changed netlist must differ at more points than the unchanged one, so that the
+    # change is seen even while the unchanged netlist has faults of its own.
+    if verdict != "NOT-EQUIVALENT":
+        sys.exit(f"{args.name}: the changed netlist was not found different")
+    baseline = differing(load(args.beyond)) if args.beyond else 0
+    count = differing(report)
+    print(f"{args.name}: {count} points differ, against {baseline} in the unchanged netlist")
+    sys.exit(0 if count > baseline else 1)
+
+
+if __name__ == "__main__":
+    main()
