@@ -402,8 +402,9 @@ The codeword count is n = ceil(G / K), saturated at 63. The data length is
 ceil(n x line bytes per codeword / line bytes per TQ). L is the data length
 plus laser on, laser off and sync time of the entry and the guard time of the
 profile. When L exceeds 448 it is set to 448 and the sticky STATUS.clipped bit
-is set. The divisions by constants are multiplications by a reciprocal with a
-correction step, and their results are exact.
+is set. The codeword count comes from 63 compares of G with the multiples of K,
+one flag for each count, and the data length from a table read by that flag,
+so both results are exact and no divider or multiplier is on the path.
 
 A clipped grant still carries and charges the full G and its n. You should
 therefore set each profile's maximum grant so that L stays within 448 TQ. With

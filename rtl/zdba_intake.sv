@@ -160,18 +160,20 @@ module zdba_intake
   logic [21:0] s3_amount;
   logic [31:0] s3_stamp;
   llid_entry_t s3_entry;
+  logic        s3_config;
+  logic [3:0]  s3_word_hot;
 
   logic        s4_valid;
   logic [1:0]  s4_kind;
   logic [10:0] s4_llid;
   logic [1:0]  s4_word;
   logic        s4_assured;
-  logic [19:0] s4_refund;
+  logic [21:0] s4_amount;
   logic [31:0] s4_stamp;
   llid_entry_t s4_entry;
   logic        s4_active;
   logic [15:0] s4_elapsed;
-  logic [19:0] s4_request;
+  logic [19:0] s4_max_grant;
   logic [15:0] s4_assured_rate;
   logic [15:0] s4_peak_rate;
   logic [7:0]  s4_guard;
@@ -416,11 +418,21 @@ module zdba_intake
     end
   end
 
+  // Flag configuration accesses and decode their word here, so the read-back leaves stage 3 from its own flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_config <= 1'b0;
+    end else begin
+      s3_config <= s2_valid && (s2_kind == KIND_READ || s2_kind == KIND_WRITE);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_kind <= s2_kind;
       s3_llid <= s2_llid;
       s3_word <= s2_word;
+      s3_word_hot <= 4'b0001 << s2_word;
       s3_assured <= s2_assured;
       s3_amount <= s2_amount;
       s3_stamp <= s2_stamp;
@@ -431,26 +443,23 @@ module zdba_intake
   assign s3_entry = store_rdata;
 
   // return configuration reads from stage 3
-  assign llid_cfg_done = s3_valid && (s3_kind == KIND_READ || s3_kind == KIND_WRITE);
+  assign llid_cfg_done = s3_config;
 
   // Register the word here, beside the entry, and hold it until the next access. The register block
   // passes it straight to the crossing, so the read takes as many cycles as before.
   always_ff @(posedge clk) begin
     if (llid_cfg_done) begin
-      case (s3_word)
-        2'd0: llid_cfg_rdata <= s3_entry[31:0];
-        2'd1: llid_cfg_rdata <= s3_entry[63:32];
-        2'd2: llid_cfg_rdata <= s3_entry[95:64];
-        default: llid_cfg_rdata <= s3_entry[127:96];
-      endcase
+      llid_cfg_rdata <= (s3_entry[31:0] & {32{s3_word_hot[0]}})
+                      | (s3_entry[63:32] & {32{s3_word_hot[1]}})
+                      | (s3_entry[95:64] & {32{s3_word_hot[2]}})
+                      | (s3_entry[127:96] & {32{s3_word_hot[3]}});
     end
   end
 
-  // stage 4: profile, elapsed time and request limit
+  // stage 4: profile and elapsed time
 
   logic [23:0] elapsed_raw;
   logic [15:0] elapsed;
-  logic [19:0] request_limited;
 
   assign profile_index = s3_entry.profile;
 
@@ -467,8 +476,6 @@ module zdba_intake
     end
   end
 
-  assign request_limited = s3_amount > 22'(profile.max_grant) ? profile.max_grant : s3_amount[19:0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -483,19 +490,24 @@ module zdba_intake
       s4_llid <= s3_llid;
       s4_word <= s3_word;
       s4_assured <= s3_assured;
-      s4_refund <= s3_amount[19:0];
+      s4_amount <= s3_amount;
       s4_stamp <= s3_stamp;
       s4_entry <= s3_entry;
       s4_active <= s3_entry.enable && s3_entry.mode[2:1] != 2'b11;
       s4_elapsed <= elapsed;
-      s4_request <= request_limited;
+      s4_max_grant <= profile.max_grant;
       s4_assured_rate <= profile.assured_rate;
       s4_peak_rate <= profile.peak_rate;
       s4_guard <= profile.guard;
     end
   end
 
-  // stage 5: multiply out the accrual
+  // stage 5: multiply out the accrual, limit the request
+
+  // Limit the request here rather than behind the profile read of stage 4.
+  logic [19:0] request_limited;
+
+  assign request_limited = s4_amount > 22'(s4_max_grant) ? s4_max_grant : s4_amount[19:0];
 
   // Split each rate into bytes, so two short products replace one long one. (E * r) >> 8 equals
   // E * r[15:8] + ((E * r[7:0]) >> 8) exactly, and stage 6 adds the two parts into the credit.
@@ -526,8 +538,8 @@ module zdba_intake
       accrue_peak_low = product_peak_low[23:8];
     end
     if (s4_kind == KIND_REFUND) begin
-      accrue_assured_high = s4_assured ? 24'(s4_refund) : '0;
-      accrue_peak_high = 24'(s4_refund);
+      accrue_assured_high = s4_assured ? 24'(s4_amount[19:0]) : '0;
+      accrue_peak_high = 24'(s4_amount[19:0]);
     end
   end
 
@@ -547,7 +559,7 @@ module zdba_intake
       s5_stamp <= s4_stamp;
       s5_entry <= s4_entry;
       s5_active <= s4_active;
-      s5_request <= s4_request;
+      s5_request <= request_limited;
       s5_accrue_assured_high <= accrue_assured_high;
       s5_accrue_assured_low <= accrue_assured_low;
       s5_accrue_peak_high <= accrue_peak_high;

@@ -67,7 +67,7 @@ module zdba_regs
   // Register each access from the crossing, so no core path starts at its held fabric flops.
   logic        request_valid;
   logic        request_write;
-  logic [15:2] request_addr;
+  logic [14:2] request_addr;
   logic [31:0] request_wdata;
 
   always_ff @(posedge clk) begin
@@ -81,43 +81,64 @@ module zdba_regs
   always_ff @(posedge clk) begin
     if (cfg_valid) begin
       request_write <= cfg_write;
-      request_addr <= cfg_addr;
+      request_addr <= cfg_addr[14:2];
       request_wdata <= cfg_wdata;
     end
   end
 
-  // decode the word address
-  logic       hit_llid;
-  logic       hit_map;
-  logic       hit_profile;
-  logic       hit_low;
-  logic [3:0] low_index;
-  logic       low_writable;
-  logic       low_readable;
-  logic       access_error;
+  // decode the word address as it is registered
+  logic       cfg_hit_llid;
+  logic       cfg_hit_map;
+  logic       cfg_hit_profile;
+  logic       cfg_hit_low;
+  logic [3:0] cfg_low_index;
+  logic       cfg_low_writable;
+  logic       cfg_low_readable;
+  logic       cfg_decode_error;
 
-  assign hit_llid = request_addr[15];
-  assign hit_map = request_addr[15:14] == 2'b01;
-  assign hit_profile = request_addr[15:8] == 8'h01;
-  assign hit_low = request_addr[15:6] == '0;
-  assign low_index = request_addr[5:2];
+  assign cfg_hit_llid = cfg_addr[15];
+  assign cfg_hit_map = cfg_addr[15:14] == 2'b01;
+  assign cfg_hit_profile = cfg_addr[15:8] == 8'h01;
+  assign cfg_hit_low = cfg_addr[15:6] == '0;
+  assign cfg_low_index = cfg_addr[5:2];
 
-  assign low_writable = low_index == REG_CTRL || low_index == REG_LEAD || low_index == REG_HORIZON_GUARD;
-  assign low_readable = low_index >= REG_CTRL && low_index <= REG_CNT_NOREQ;
+  assign cfg_low_writable = cfg_low_index == REG_CTRL || cfg_low_index == REG_LEAD || cfg_low_index == REG_HORIZON_GUARD;
+  assign cfg_low_readable = cfg_low_index >= REG_CTRL && cfg_low_index <= REG_CNT_NOREQ;
 
   always_comb begin
-    if (!init_done) begin
-      access_error = 1'b1;
-    end else if (hit_llid || hit_profile) begin
-      access_error = 1'b0;
-    end else if (hit_map) begin
-      access_error = request_write;
-    end else if (hit_low) begin
-      access_error = request_write ? !low_writable : !low_readable;
+    if (cfg_hit_llid || cfg_hit_profile) begin
+      cfg_decode_error = 1'b0;
+    end else if (cfg_hit_map) begin
+      cfg_decode_error = cfg_write;
+    end else if (cfg_hit_low) begin
+      cfg_decode_error = cfg_write ? !cfg_low_writable : !cfg_low_readable;
     end else begin
-      access_error = 1'b1;
+      cfg_decode_error = 1'b1;
     end
   end
+
+  // Keep one select bit for each register word, so reads and writes need no decoder behind the request register.
+  logic        hit_llid;
+  logic        hit_map;
+  logic        decode_error;
+  logic [15:0] low_select;
+  logic [31:0] rate_select;
+  logic [31:0] limit_select;
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      hit_llid <= cfg_hit_llid;
+      hit_map <= cfg_hit_map;
+      decode_error <= cfg_decode_error;
+      low_select <= cfg_hit_low ? 16'b1 << cfg_low_index : '0;
+      rate_select <= cfg_hit_profile && !cfg_addr[2] ? 32'b1 << cfg_addr[7:3] : '0;
+      limit_select <= cfg_hit_profile && cfg_addr[2] ? 32'b1 << cfg_addr[7:3] : '0;
+    end
+  end
+
+  logic access_error;
+
+  assign access_error = !init_done || decode_error;
 
   // registers
   logic [15:0] assured_rate [32];
@@ -133,11 +154,9 @@ module zdba_regs
 
   logic        local_access;
   logic        local_write;
-  logic [4:0]  profile_sel;
 
   assign local_access = request_valid && !access_error && !hit_llid && !hit_map;
   assign local_write = local_access && request_write;
-  assign profile_sel = request_addr[7:3];
 
   // profile table
   for (genvar p = 0; p < 32; p++) begin : g_profile
@@ -147,14 +166,12 @@ module zdba_regs
         peak_rate[p] <= '0;
         max_grant[p] <= '0;
         guard[p] <= '0;
-      end else if (local_write && hit_profile && profile_sel == 5'(p)) begin
-        if (request_addr[2]) begin
-          max_grant[p] <= request_wdata[19:0];
-          guard[p] <= request_wdata[27:20];
-        end else begin
-          assured_rate[p] <= request_wdata[15:0];
-          peak_rate[p] <= request_wdata[31:16];
-        end
+      end else if (local_write && limit_select[p]) begin
+        max_grant[p] <= request_wdata[19:0];
+        guard[p] <= request_wdata[27:20];
+      end else if (local_write && rate_select[p]) begin
+        assured_rate[p] <= request_wdata[15:0];
+        peak_rate[p] <= request_wdata[31:16];
       end
     end
   end
@@ -172,14 +189,14 @@ module zdba_regs
       sched_enable <= 1'b1;
       lead <= 16'd2048;
       horizon_guard <= 16'd64;
-    end else if (local_write && hit_low) begin
-      if (low_index == REG_CTRL) begin
+    end else if (local_write) begin
+      if (low_select[REG_CTRL]) begin
         sched_enable <= request_wdata[0];
       end
-      if (low_index == REG_LEAD) begin
+      if (low_select[REG_LEAD]) begin
         lead <= request_wdata[15:0];
       end
-      if (low_index == REG_HORIZON_GUARD) begin
+      if (low_select[REG_HORIZON_GUARD]) begin
         horizon_guard <= request_wdata[15:0];
       end
     end
@@ -191,7 +208,7 @@ module zdba_regs
       clipped_seen <= 1'b0;
     end else if (clipped) begin
       clipped_seen <= 1'b1;
-    end else if (local_write && hit_low && low_index == REG_CTRL && request_wdata[8]) begin
+    end else if (local_write && low_select[REG_CTRL] && request_wdata[8]) begin
       clipped_seen <= 1'b0;
     end
   end
@@ -223,34 +240,24 @@ module zdba_regs
     end
   end
 
-  // local read data
+  // local read data, an OR of the selected words
   logic [31:0] local_rdata;
-  logic [4:0]  read_profile;
-
-  assign read_profile = request_addr[7:3];
 
   always_comb begin
     local_rdata = '0;
-    if (hit_profile) begin
-      if (request_addr[2]) begin
-        local_rdata = {4'd0, guard[read_profile], max_grant[read_profile]};
-      end else begin
-        local_rdata = {peak_rate[read_profile], assured_rate[read_profile]};
-      end
-    end else begin
-      case (low_index)
-        REG_CTRL: local_rdata = {31'd0, sched_enable};
-        REG_STATUS: local_rdata = {29'd0, clipped_seen, quiet, init_done};
-        REG_LEAD: local_rdata = {16'd0, lead};
-        REG_HORIZON_GUARD: local_rdata = {16'd0, horizon_guard};
-        REG_CNT_REPORTS: local_rdata = count_reports;
-        REG_CNT_GRANTS: local_rdata = count_grants;
-        REG_CNT_NOFIT: local_rdata = count_nofit;
-        REG_CNT_DROPPED: local_rdata = count_dropped;
-        REG_CNT_NOREQ: local_rdata = count_noreq;
-        default: local_rdata = '0;
-      endcase
+    for (int p = 0; p < 32; p++) begin
+      local_rdata = local_rdata | ({peak_rate[p], assured_rate[p]} & {32{rate_select[p]}});
+      local_rdata = local_rdata | ({4'd0, guard[p], max_grant[p]} & {32{limit_select[p]}});
     end
+    local_rdata = local_rdata | ({31'd0, sched_enable} & {32{low_select[REG_CTRL]}});
+    local_rdata = local_rdata | ({29'd0, clipped_seen, quiet, init_done} & {32{low_select[REG_STATUS]}});
+    local_rdata = local_rdata | ({16'd0, lead} & {32{low_select[REG_LEAD]}});
+    local_rdata = local_rdata | ({16'd0, horizon_guard} & {32{low_select[REG_HORIZON_GUARD]}});
+    local_rdata = local_rdata | (count_reports & {32{low_select[REG_CNT_REPORTS]}});
+    local_rdata = local_rdata | (count_grants & {32{low_select[REG_CNT_GRANTS]}});
+    local_rdata = local_rdata | (count_nofit & {32{low_select[REG_CNT_NOFIT]}});
+    local_rdata = local_rdata | (count_dropped & {32{low_select[REG_CNT_DROPPED]}});
+    local_rdata = local_rdata | (count_noreq & {32{low_select[REG_CNT_NOREQ]}});
   end
 
   // forward window accesses

@@ -34,35 +34,39 @@ module zdba_sizer
   localparam int K_LDPC = 1824;
   localparam int N_MAX = 63;
 
-  // Multiply by 2^s / K and add (K - 1) * 2^s / K. The result is exactly ceil(G / K) for G up to 63 K.
-  localparam logic [14:0] RECIP_10G = 15'd18809;
-  localparam logic [27:0] ROUND_10G = 28'd4175598;
-  localparam logic [17:0] RECIP_LDPC = 18'd147169;
-  localparam logic [33:0] ROUND_LDPC = 34'd268289087;
-
   localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
 
   // stage 7: count codewords
 
-  logic [27:0] scaled_10g;
-  logic [33:0] scaled_ldpc;
-  logic [5:0]  codewords_10g;
-  logic [5:0]  codewords_ldpc;
-  logic [5:0]  codewords;
-  logic [8:0]  overhead;
-  logic        overhead_over;
-  logic [8:0]  headroom;
+  // Compare the grant with each multiple of K up to the saturation instead of multiplying by a
+  // reciprocal. The count n = min(ceil(G / K), 63) is the number of multiples below G, and it is
+  // registered one-hot, so stage 8 reads its tables without a decoder.
+  logic [N_MAX-1:0] above_10g;
+  logic [N_MAX-1:0] above_ldpc;
+  logic [N_MAX-1:0] above;
+  logic [N_MAX:0]   count_hot;
+  logic [N_MAX:0]   codeword_hot;
+  logic [8:0]       overhead;
+  logic             overhead_over;
+  logic [8:0]       headroom;
 
-  assign scaled_10g = 28'(stage5_bytes[13:0]) * 28'(RECIP_10G) + ROUND_10G;
-  assign scaled_ldpc = 34'(stage5_bytes[16:0]) * 34'(RECIP_LDPC) + ROUND_LDPC;
+  for (genvar j = 0; j < N_MAX; j++) begin : g_multiple
+    assign above_10g[j] = stage5_bytes > 20'(j * K_10G);
+    assign above_ldpc[j] = stage5_bytes > 20'(j * K_LDPC);
+  end
 
-  // saturate at 63 codewords, which already exceeds the longest burst
-  assign codewords_10g = stage5_bytes > 20'(N_MAX * K_10G) ? 6'(N_MAX) : scaled_10g[27:22];
-  assign codewords_ldpc = stage5_bytes > 20'(N_MAX * K_LDPC) ? 6'(N_MAX) : scaled_ldpc[33:28];
+  assign above = stage5_mode == MODE_10G_CH0 ? above_10g : above_ldpc;
+
+  // mark the last multiple below the grant
+  assign count_hot[0] = !above[0];
+  for (genvar n = 1; n < N_MAX; n++) begin : g_count
+    assign count_hot[n] = above[n - 1] && !above[n];
+  end
+  assign count_hot[N_MAX] = above[N_MAX - 1];
 
   // Keep the room left under the longest burst, so stage 8 compares in parallel with its sum.
   always_ff @(posedge clk) begin
-    codewords <= stage5_mode == MODE_10G_CH0 ? codewords_10g : codewords_ldpc;
+    codeword_hot <= count_hot;
     overhead <= stage5_overhead[8:0];
     overhead_over <= stage5_overhead > 13'(MAX_LEN_TQ);
     headroom <= 9'(MAX_LEN_TQ) - stage5_overhead[8:0];
@@ -70,10 +74,15 @@ module zdba_sizer
 
   // stage 8: add up the burst length
 
-  logic [11:0] data_10g;
-  logic [11:0] data_single;
-  logic [11:0] data_bonded;
-  logic [11:0] data_tq;
+  logic [5:0]  codewords;
+  logic [8:0]  data_10g;
+  logic [8:0]  data_single;
+  logic [8:0]  data_bonded;
+  logic        over_10g;
+  logic        over_single;
+  logic        over_bonded;
+  logic [8:0]  data_tq;
+  logic        data_over;
   logic [8:0]  length_sum;
   logic        length_clip;
   logic [1:0]  rate;
@@ -94,20 +103,54 @@ module zdba_sizer
     assign table_bonded[n] = burst_tq(n, 2160, 100);
   end
 
-  assign data_10g = table_10g[codewords];
-  assign data_single = table_single[codewords];
-  assign data_bonded = table_bonded[codewords];
+  // Read the tables by the one-hot count. A burst that alone passes 448 TQ only raises its over flag.
+  always_comb begin
+    codewords = '0;
+    data_10g = '0;
+    data_single = '0;
+    data_bonded = '0;
+    over_10g = 1'b0;
+    over_single = 1'b0;
+    over_bonded = 1'b0;
+    for (int n = 0; n <= N_MAX; n++) begin
+      codewords = codewords | (6'(n) & {6{codeword_hot[n]}});
+      if (table_10g[n] > 12'(MAX_LEN_TQ)) begin
+        over_10g = over_10g | codeword_hot[n];
+      end else begin
+        data_10g = data_10g | (table_10g[n][8:0] & {9{codeword_hot[n]}});
+      end
+      if (table_single[n] > 12'(MAX_LEN_TQ)) begin
+        over_single = over_single | codeword_hot[n];
+      end else begin
+        data_single = data_single | (table_single[n][8:0] & {9{codeword_hot[n]}});
+      end
+      if (table_bonded[n] > 12'(MAX_LEN_TQ)) begin
+        over_bonded = over_bonded | codeword_hot[n];
+      end else begin
+        data_bonded = data_bonded | (table_bonded[n][8:0] & {9{codeword_hot[n]}});
+      end
+    end
+  end
 
   always_comb begin
     case (sz_mode)
-      MODE_10G_CH0: data_tq = data_10g;
-      MODE_50G_BONDED: data_tq = data_bonded;
-      default: data_tq = data_single;
+      MODE_10G_CH0: begin
+        data_tq = data_10g;
+        data_over = over_10g;
+      end
+      MODE_50G_BONDED: begin
+        data_tq = data_bonded;
+        data_over = over_bonded;
+      end
+      default: begin
+        data_tq = data_single;
+        data_over = over_single;
+      end
     endcase
   end
 
-  assign length_sum = data_tq[8:0] + overhead;
-  assign length_clip = overhead_over || data_tq > 12'(headroom);
+  assign length_sum = data_tq + overhead;
+  assign length_clip = overhead_over || data_over || data_tq > headroom;
 
   always_comb begin
     case (sz_mode)
