@@ -50,12 +50,29 @@ module zdba_search_combine #(
     assign length_less[lane] = 12'(length) - 12'(64 * lane);
   end
 
+  // Split L - 64k at bit 6, so that runs of at most 127 quanta are compared with a 6-bit part only.
+  // The upper part is L[8:6] - k, and the lower part is L[5:0] for every k.
+  logic [LANES-1:0]      length_over;
+  logic [LANES-1:0]      length_within;
+  logic [LANES-1:0]      length_next;
+  logic [LANES-1:0][2:0] length_high;
+  logic [LANES-1:0][2:0] length_high_less;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_length_split
+    assign length_over[lane] = 4'(length[8:6]) > 4'(lane);
+    assign length_within[lane] = 4'(length[8:6]) == 4'(lane);
+    assign length_next[lane] = 4'(length[8:6]) == 4'(lane + 1);
+    assign length_high[lane] = length[8:6] - 3'(lane);
+    assign length_high_less[lane] = length[8:6] - 3'(lane + 1);
+  end
+
   for (genvar path = 0; path < 2; path++) begin : g_prepare
     logic [LANES-1:0][3:0] run_lane;
     logic [LANES-1:0][5:0] run_offset;
     logic [LANES-1:0][LANES-1:0] pair_fit;
     logic [LANES-1:0] first_busy;
     logic [LANES-1:0] last_busy;
+    logic [LANES-1:0][8:0] lane_threshold;
 
     // locate the start of each lane's upper free run
     for (genvar lane = 0; lane < LANES; lane++) begin : g_run_start
@@ -67,15 +84,20 @@ module zdba_search_combine #(
     for (genvar upper = 0; upper < LANES; upper++) begin : g_upper
       for (genvar lower = 0; lower < LANES; lower++) begin : g_lower
         if (lower < upper) begin : g_pair
-          logic [10:0] pair_run;
+          logic [8:0] pair_less;
+          logic pair_reach;
           logic between_free;
-          assign pair_run = 11'(high_run[path][lower]) + 11'(low_run[path][upper]) + 11'(64 * (upper - lower - 1));
+          // compare high + low with L - 64 * (lanes between) through the 6-bit part of L
+          assign pair_less = 9'(high_run[path][lower]) + 9'(low_run[path][upper]) - 9'(length[5:0]);
+          assign pair_reach = !length_over[upper - lower - 1] && !length_within[upper - lower - 1]
+                              || length_within[upper - lower - 1] && !pair_less[8]
+                              || length_next[upper - lower - 1] && !pair_less[8] && pair_less[6];
           if (upper - lower > 1) begin : g_between
             assign between_free = &all_free[path][upper-1:lower+1];
           end else begin : g_adjacent
             assign between_free = 1'b1;
           end
-          assign pair_fit[upper][lower] = !all_free[path][lower] && between_free && pair_run >= 11'(length);
+          assign pair_fit[upper][lower] = !all_free[path][lower] && between_free && pair_reach;
         end else begin : g_none
           assign pair_fit[upper][lower] = 1'b0;
         end
@@ -111,20 +133,33 @@ module zdba_search_combine #(
 
     assign window_free[path] = &all_free[path];
 
+    // Take max(0, L - 64k - low) of each lane from a 6-bit difference. A lane that holds a granted
+    // quantum has a low run under 64.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_threshold
+      logic [6:0] low_less;
+      assign low_less = {1'b0, length[5:0]} - {1'b0, low_run[path][lane][5:0]};
+      always_comb begin
+        if (length_over[lane]) begin
+          lane_threshold[lane] = {low_less[6] ? length_high_less[lane] : length_high[lane], low_less[5:0]};
+        end else if (length_within[lane] && !low_less[6]) begin
+          lane_threshold[lane] = {3'd0, low_less[5:0]};
+        end else begin
+          lane_threshold[lane] = '0;
+        end
+      end
+    end
+
     // prepare the carried-run threshold and the run at the window top
     always_comb begin
       logic signed [11:0] needed;
       logic [9:0] top_run;
       needed = length_less[LANES];
-      threshold[path] = needed > 0 ? 9'(needed) : 9'd0;
+      threshold[path] = window_free[path] && needed > 0 ? 9'(needed) : 9'd0;
       tail_run[path] = '0;
       tail_lane[path] = '0;
       tail_offset[path] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        needed = length_less[lane] - 12'(low_run[path][lane]);
-        if (first_busy[lane]) begin
-          threshold[path] = needed > 0 ? 9'(needed) : 9'd0;
-        end
+        threshold[path] = threshold[path] | ({9{first_busy[lane]}} & lane_threshold[lane]);
         top_run = 10'(high_run[path][lane]) + 10'(64 * (LANES - 1 - lane));
         tail_run[path] = tail_run[path] | ({9{last_busy[lane]}} & (top_run > 10'(RUN_LIMIT) ? RUN_LIMIT : 9'(top_run)));
         tail_lane[path] = tail_lane[path] | ({4{last_busy[lane]}} & run_lane[lane]);

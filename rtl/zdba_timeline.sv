@@ -292,7 +292,7 @@ module zdba_timeline #(
   logic [1:0]               start_read;
   logic                     start_bonded;
   logic [5:0]               start_span_extend;
-  logic [4:0]               start_span_shift;
+  logic [4:0]               start_span_add;
   logic                     start_fit_enable;
 
   assign request_class = length_class(req.length);
@@ -339,20 +339,14 @@ module zdba_timeline #(
     endcase
   end
 
-  // split L into a power of two 2^m and a shift d = L - 2^m for the lanes
+  // split L = 2^m + d for the lane levels: every level below m extends, and adds again where d has a one
   always_comb begin
     start_fit_enable = req.length <= 9'd64;
-    start_span_extend = '0;
-    start_span_shift = '0;
-    if (req.length[6]) begin
-      start_span_extend = 6'b111111;
-    end else begin
-      for (int level = 0; level < 6; level++) begin
-        if (req.length[level] && 7'(req.length[5:0]) < 7'(2 << level)) begin
-          start_span_extend = 6'((7'd1 << level) - 7'd1);
-          start_span_shift = 5'(req.length[5:0] - 6'(1 << level));
-        end
-      end
+    for (int level = 0; level < 6; level++) begin
+      start_span_extend[level] = |(req.length[6:0] >> (level + 1));
+    end
+    for (int level = 0; level < 5; level++) begin
+      start_span_add[level] = req.length[level] && start_span_extend[level];
     end
   end
 
@@ -364,10 +358,10 @@ module zdba_timeline #(
   logic [5:0]               search_end_bit;
   logic [63:0]              search_end_mask;
   logic [1:0][63:0]         search_start_mask;
-  logic [5:0]               search_span_extend;
   logic [LANES-1:0]         lane_bonded;
-  logic [LANES-1:0][1:0][4:0] lane_span_shift;
-  logic                     search_fit_enable;
+  logic [LANES-1:0][1:0][3:0][5:0] lane_span_extend;
+  logic [LANES-1:0][1:0][3:0][4:0] lane_span_add;
+  logic [LANES-1:0][1:0]    lane_fit_enable;
   logic [LANES-1:0][11:0]   search_base_word;
   logic [63:0]              search_base_bits;
   logic [LANES-1:0][11:0]   lead_lane_word;
@@ -456,8 +450,6 @@ module zdba_timeline #(
       search_end_mask <= ~64'd0 << horizon_held[5:0];
       search_start_mask[0] <= ~(~64'd0 << start_offset[0]);
       search_start_mask[1] <= ~(~64'd0 << start_offset[1]);
-      search_span_extend <= start_span_extend;
-      search_fit_enable <= start_fit_enable;
       search_base_bits <= ~(~64'd0 << base_bit);
       for (int lane = 0; lane < LANES; lane++) begin
         search_base_word[lane] <= 12'((now_reg[17:0] + {lead_lane_word[lane], lead_low}) >> 6);
@@ -466,12 +458,14 @@ module zdba_timeline #(
   end
 
   // Give every lane its own copy of the search constants, because each bit drives a whole lane's word.
+  // The run controls have a copy per channel and quarter word.
   always_ff @(posedge clk) begin
     if (start) begin
       for (int lane = 0; lane < LANES; lane++) begin
         lane_bonded[lane] <= start_bonded;
-        lane_span_shift[lane][0] <= start_span_shift;
-        lane_span_shift[lane][1] <= start_span_shift;
+        lane_span_extend[lane] <= {8{start_span_extend}};
+        lane_span_add[lane] <= {8{start_span_add}};
+        lane_fit_enable[lane] <= {2{start_fit_enable}};
       end
     end
   end
@@ -627,7 +621,7 @@ module zdba_timeline #(
         .ce        (bank_enable[channel][bank]),
         .we        (bank_write),
         .addr      (bank_address[bank]),
-        .wdata     (write_valid ? write_data[channel][bank] : 64'd0),
+        .wdata     (write_data[channel][bank]),
         .rdata     (bank_data[channel][bank])
       );
     end
@@ -709,22 +703,11 @@ module zdba_timeline #(
     end
   end
 
-  // pair each free quantum with the one d above it, so the lanes need no variable shift
-  logic [1:0][LANES-1:0][63:0] lane_pair_free;
-
-  for (genvar channel = 0; channel < 2; channel++) begin : g_pair
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign lane_pair_free[channel][lane] = ~lane_word[channel][lane] & (~lane_word[channel][lane] >> lane_span_shift[lane][channel]);
-    end
-  end
-
   logic                        rotate_valid;
   logic                        rotate_first;
   logic                        rotate_last;
   logic [25:0]                 rotate_word;
   logic [1:0][LANES-1:0][63:0] rotate_raw;
-  logic [LANES-1:0][1:0][63:0] rotate_lane_word;
-  logic [LANES-1:0][1:0][63:0] rotate_pair_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -739,12 +722,6 @@ module zdba_timeline #(
     rotate_last <= !more;
     rotate_word <= read_word;
     rotate_raw <= lane_raw;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rotate_lane_word[lane][0] <= lane_word[0][lane];
-      rotate_lane_word[lane][1] <= lane_word[1][lane];
-      rotate_pair_free[lane][0] <= lane_pair_free[0][lane];
-      rotate_pair_free[lane][1] <= lane_pair_free[1][lane];
-    end
   end
 
   // lanes
@@ -762,10 +739,11 @@ module zdba_timeline #(
     logic [1:0][5:0] lane_position;
 
     zdba_search_lane u_lane (
-      .map_word     (rotate_lane_word[lane]),
-      .pair_free    (rotate_pair_free[lane]),
-      .span_extend  (search_span_extend),
-      .fit_enable   (search_fit_enable),
+      .clk          (clk),
+      .lane_word    ({lane_word[1][lane], lane_word[0][lane]}),
+      .span_extend  (lane_span_extend[lane]),
+      .span_add     (lane_span_add[lane]),
+      .fit_enable   (lane_fit_enable[lane]),
       .low_run      (lane_low),
       .high_run     (lane_high),
       .all_free     (lane_free),
@@ -862,9 +840,18 @@ module zdba_timeline #(
 
   always_ff @(posedge clk) begin
     if (win_done && win_found) begin
-      write_data <= span_data;
       write_enable <= span_enable;
       write_row <= span_row;
+    end
+  end
+
+  // Clear the write data once its write edge has passed, so that the banks take it as it stands and clearing
+  // writes zeros without a select in front of the SRAM data pins and their scan bypass.
+  always_ff @(posedge clk) begin
+    if (win_done && win_found) begin
+      write_data <= span_data;
+    end else begin
+      write_data <= '0;
     end
   end
 
