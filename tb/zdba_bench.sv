@@ -1113,6 +1113,14 @@ package zdba_bench;
       for (int channel = 0; channel < 2; channel++) begin
         for (int words = 0; words < 7; words++) fragment(channel, words);
       end
+
+      // ask for internal fits at every start bit in every lane
+      for (int channel = 0; channel < 2; channel++) begin
+        setup_internal_fits(channel);
+        for (int spare = 0; spare < 2; spare++) begin
+          for (int shift = 0; shift < 8; shift++) internal_fits(channel, spare, shift);
+        end
+      end
       check_counters("channels");
     endtask
 
@@ -1166,6 +1174,102 @@ package zdba_bench;
         place(221, hole_mode, 300);
       end
       if (model.nofits != nofits) fail("bench: a request behind the holes found no fit");
+    endtask
+
+    // LLIDs of the internal fits on one channel: a length L at offset L, the fill below start bit b at 64 + b
+    function int fit_llid(input int channel, input int offset);
+      return 300 + 200 * channel + offset;
+    endfunction
+
+    // one codeword at 10G on channel 0, at 50G on channel 1
+    function int shortest_grant(input int channel);
+      return (channel == 0) ? 13 : 44;
+    endfunction
+
+    task setup_fit(input int llid, input int mode, input int length, input int rtt = 0);
+      setup_length(llid, mode, 4, length, rtt);
+      set_credits(llid, 20'hFFFFF, 0, 0);
+    endtask
+
+    task setup_internal_fits(input int channel);
+      int single_mode;
+      int other_mode;
+      int shortest;
+      single_mode = (channel == 0) ? 0 : 3;
+      other_mode = (channel == 0) ? 3 : 0;
+      shortest = shortest_grant(channel);
+      note($sformatf("configuring the internal fits on channel %0d", channel));
+
+      // set up the requests and the fills below each start bit
+      for (int length = shortest; length <= 62; length++) setup_fit(fit_llid(channel, length), single_mode, length, 3 * length);
+      for (int b = 1; b <= 63 - shortest; b++) setup_fit(fit_llid(channel, 64 + b), single_mode, 64 + b);
+
+      // set up the fixed fills: both channels at the base, the other channel over each hole, bonded above each hole,
+      // and two bonded lead-in pieces whose lengths each region sets
+      setup_fit(fit_llid(channel, 120), other_mode, 44);
+      setup_fit(fit_llid(channel, 121), other_mode, 127);
+      setup_fit(fit_llid(channel, 122), single_mode, 44);
+      setup_fit(fit_llid(channel, 123), 5, 65);
+      setup_fit(fit_llid(channel, 124), 5, 22);
+      setup_fit(fit_llid(channel, 125), 5, 22);
+    endtask
+
+    // Leave one hole [64 T + b, 64 T + 63) on a channel for each start bit b, with T = base word + 3 + shift + 3 (b - 1),
+    // and request 63 - b quanta at each (62 - b with spare set, so that two start bits are set).
+    // A free run that reaches bit 63 is also found through the run carried into the next lane, so bit 63 of every
+    // hole word stays granted. The requests get shorter one by one, so each search starts from the first-free pointer
+    // in the base word and never from the previous request's resume entry. The lane of a hole is then its distance
+    // from the base word, and shifts 0 to 7 put every start bit in every lane for any lane count up to 8.
+    // Bit 0 is left out because the low run finds a fit there first, and bits above 63 less the shortest grant
+    // (13 TQ on channel 0, 44 TQ on channel 1) cannot hold an internal fit of any length the sizer gives.
+    task internal_fits(input int channel, input int spare, input int shift);
+      int count;
+      int lead_in;
+      int pieces;
+      int length;
+      logic [31:0] base;
+      logic [31:0] hole;
+      count = 63 - shortest_grant(channel) - spare;
+      advance_time(64 * 160);
+      align_time(0);
+      base = pins.mpcp_time + 32'(model.lead);
+      if (base[5:0] != 6'd0) fail("bench: the search base is not at a word boundary");
+      note($sformatf("%0d internal fits on channel %0d, %0d spare, first hole %0d words above %08h",
+                     count, channel, spare, 3 + shift, base));
+
+      // split the bonded lead-in up to the word below the first hole into pieces of at most 448
+      lead_in = 64 * (2 + shift) - 44;
+      pieces = (lead_in + 447) / 448;
+      for (int k = 0; k < pieces; k++) begin
+        setup_length(fit_llid(channel, 124 + k), 5, 4, lead_in / pieces + (k < lead_in % pieces ? 1 : 0));
+      end
+
+      // The other channel is filled first at the base and over each hole and the word below it. The bonded fills then
+      // start after this channel's first-free pointer, which stays at the base.
+      send_bytes(fit_llid(channel, 120), 100, 0);
+      for (int k = 0; k < pieces; k++) send_bytes(fit_llid(channel, 124 + k), 100, 0);
+      for (int b = 1; b <= count; b++) begin
+        send_bytes(fit_llid(channel, 121), 100, 0);
+        send_bytes(fit_llid(channel, 123), 100, 0);
+      end
+
+      // fill this channel at the base and below each hole
+      send_bytes(fit_llid(channel, 122), 100, 0);
+      for (int b = 1; b <= count; b++) send_bytes(fit_llid(channel, 64 + b), 100, 0);
+
+      // one request for each hole, longest first
+      for (int b = 1; b <= count; b++) send_bytes(fit_llid(channel, 63 - spare - b), 100, 0);
+      wait_idle("internal fits");
+
+      // check that each request took its own hole, so the lanes and start bits are as planned
+      for (int b = 1; b <= count; b++) begin
+        length = 63 - spare - b;
+        hole = base + 32'(64 * (3 + shift + 3 * (b - 1)) + b);
+        if (!model.occupied(channel, hole - 32'd1) || !model.occupied(channel, hole) ||
+            !model.occupied(channel, hole + 32'(length - 1)) || model.occupied(channel, hole + 32'(length)) == bit'(spare)) begin
+          fail($sformatf("bench: the %0d TQ request did not take the hole at %08h on channel %0d", length, hole, channel));
+        end
+      end
     endtask
 
     // ------------------------------------------------------------------
