@@ -73,6 +73,15 @@ set_thread_count $env(SYNTH_THREADS)
 # constraints of the layout flow
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 
+# leave room for wires and the clock tree
+# Synthesis spends every picosecond that its estimate leaves, and the layout then lost 80 to
+# 150 ps to wires, skew and derates on the same paths. It therefore builds the core clock
+# against SYNTH_SETUP_MARGIN ps of setup uncertainty beyond the constraints' 27 ps.
+if {[info exists env(SYNTH_SETUP_MARGIN)] && $env(SYNTH_SETUP_MARGIN) ne ""} {
+  set_clock_uncertainty -setup [expr {27 + $env(SYNTH_SETUP_MARGIN)}] [get_clocks core_clk]
+  puts "core_clk setup uncertainty for synthesis: [expr {27 + $env(SYNTH_SETUP_MARGIN)}] ps"
+}
+
 # keep the scan enable by name for the layout scripts
 # The clock roots stay free, because a kept net takes no clock gates behind it.
 set_dont_touch [get_nets $env(SYNTH_KEEP_NETS)]

@@ -5,4 +5,5 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 
 # synthesis
 export SYNTH_EFFORT ?= medium
+export SYNTH_SETUP_MARGIN ?= 80
 SYNTH_CMD = gatesyn $(PROJECT_DIR)/tools/synth.tcl
