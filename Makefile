@@ -59,7 +59,7 @@ write_def = $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NA
 # stages run again only when the content of their inputs changes
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) command
 STAMPS = $(BUILD)/stamps
-SETTINGS = $(LANES) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT) $(THREADS)
+SETTINGS = $(LANES) $(ASAP7_USE_VT) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT) $(SYNTH_SETUP_MARGIN) $(THREADS)
 define stage
 	@mkdir -p $(STAMPS)
 	@hash=$$( { cat $(2); echo '$(SETTINGS)'; } | sha256sum | cut -c1-64 ); \
