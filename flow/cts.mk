@@ -14,5 +14,5 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/zastrugi_dba_shift.sdc
 # hold margins in ps
 # Every SRAM input gets 50 ps of hold slack, by a larger hold uncertainty on
 # the SRAM clock pins during repair.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SRAM_HOLD_MARGIN = 50

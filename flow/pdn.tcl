@@ -16,28 +16,31 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
-# VDD bumps stand at 25 + 50i um in x and y, VSS bumps at 50i um, both on a 50 um pitch.
-# The M9 and M8 straps repeat every 10 um with VDD on 5 um and VSS on 0 um, so every bump
-# lies on straps of its own net.
+# VDD and VSS bumps each stand on a 50 um pitch, offset by 25 um in x and y, in an array
+# centred on the die with every 16 um pad inside it. The M9 and M8 straps repeat every 10 um
+# in the phase of the bumps, VDD 5 um from VSS, so every bump lies on straps of its own net.
 set bump_pitch 50.0
 set bump_pad 16.0
-set mesh_pitch 10.0
-set mesh_width 1.6
+set bump_step [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(($die_x1 - $bump_pad) / $bump_step))}]
+set rows [expr {int(floor(($die_y1 - $bump_pad) / $bump_step))}]
+set bump_x0 [expr {($die_x1 - $columns * $bump_step) / 2}]
+set bump_y0 [expr {($die_y1 - $rows * $bump_step) / 2}]
 set bumps {VDD {} VSS {}}
-for {set x 0.0} {$x <= $die_x1} {set x [expr {$x + $bump_pitch / 2}]} {
-  for {set y 0.0} {$y <= $die_y1} {set y [expr {$y + $bump_pitch / 2}]} {
-    if {$x < $bump_pitch / 2 || $y < $bump_pitch / 2 || $x > $die_x1 - $mesh_width || $y > $die_y1 - $mesh_width} {
-      continue
-    }
-    set odd_x [expr {round($x / ($bump_pitch / 2)) % 2}]
-    set odd_y [expr {round($y / ($bump_pitch / 2)) % 2}]
-    if {$odd_x && $odd_y} {
+for {set column 0} {$column <= $columns} {incr column} {
+  for {set row 0} {$row <= $rows} {incr row} {
+    set x [expr {$bump_x0 + $column * $bump_step}]
+    set y [expr {$bump_y0 + $row * $bump_step}]
+    if {$column % 2 && $row % 2} {
       dict lappend bumps VDD [list $x $y]
-    } elseif {!$odd_x && !$odd_y} {
+    } elseif {!($column % 2) && !($row % 2)} {
       dict lappend bumps VSS [list $x $y]
     }
   }
 }
+set mesh_pitch 10.0
+set vdd_phase_x [expr {fmod($bump_x0 + $bump_step, $mesh_pitch)}]
+set vdd_phase_y [expr {fmod($bump_y0 + $bump_step, $mesh_pitch)}]
 
 # write the bumps as voltage sources for the drop analysis
 foreach net {VDD VSS} volts [list $::env(VOLTAGE) 0.0] {
@@ -63,21 +66,27 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 and M6 straps
-# M5 straps come at half the platform's pitch: on this grid the drop gathers between the rails and M6.
+# M5 straps come at half the platform's pitch, since the drop gathers between the rails and M6.
+# M6 straps come every 5.4 um, since a timeline SRAM draws about 2 mA through the M6 and M7
+# crossings over it, and with M6 every 10.8 um it sat 3.4% low.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# sparse M7 under every second M9 pair, leaving most of M7 to signals
+# M7 under every M9 pair
+# The SRAMs draw their current through the M6 and M7 crossings over them, and one M7 pair in
+# 20 um left the timeline SRAMs 5.5% low.
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$mesh_pitch / 2 - $m7_width}] \
-  -pitch [expr {2 * $mesh_pitch}] -offset [mesh_offset $core_x0 5.0 [expr {2 * $mesh_pitch}] $m7_width]
+  -pitch $mesh_pitch -offset [mesh_offset $core_x0 $vdd_phase_x $mesh_pitch $m7_width]
 
 # M8 and M9 meshes
+# No signal routes above M7, so the meshes take the widest straps that the layers allow.
+set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset $core_y0 5.0 $mesh_pitch $mesh_width]
+  -offset [mesh_offset $core_y0 $vdd_phase_y $mesh_pitch $mesh_width]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset $core_x0 5.0 $mesh_pitch $mesh_width]
+  -offset [mesh_offset $core_x0 $vdd_phase_x $mesh_pitch $mesh_width]
 
 # vias
 # V6 and V8 cuts are pitched apart further than pdngen's default, which breaks the cut spacing
