@@ -49,11 +49,11 @@ output_ns = [0.0, 2.0]
 # Port registers that the shift stagger clocks away from the mean. The chain
 # heads and tails are in zastrugi_dba.scan.toml.
 [[timing.offset]]
-name = ["u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hrdata"]
+name = ["u_ahb_slave.ahb_hreadyout*", "u_ahb_slave.ahb_hresp*", "u_ahb_slave.ahb_hrdata*"]
 reason = "AHB output registers in group 0, which the shift stagger clocks first, 750 ps (typical) before group 3. Their 1.0 ns budget in func is still timed from the mean."
 
 [[timing.offset]]
-name = ["u_intake.rpt_ready_q"]
+name = ["u_intake.rpt_ready_q*"]
 reason = "report ready register in group 1, whose shift clock the stagger delays by 250 ps (typical) after group 0. Its 410 ps budget in func is still timed from the mean."
 
 [[timing.offset]]
@@ -107,6 +107,14 @@ reason = "address, write flag and data held in fab flops while the request is hi
 scheme = "qualified"
 from = ["u_cdc.result_*"]
 reason = "read data and error held in core flops until the request falls, and taken by the fab side on the synchronized acknowledge"
+
+# Chain tails to the scan outputs, which func times against scan_clk
+[[crossing]]
+scheme = "static"
+from = ["u_*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan_out is each chain's tail ANDed with scan_mode, which is 0 in func, so the port holds 0 while core_clk runs"
 
 # Scan inserted in layout, compared in functional mode
 [[inserted]]
