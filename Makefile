@@ -72,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan picture early
+.PHONY: synth floorplan place cts grt route final check-floorplan picture picture-route early
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -155,6 +155,11 @@ picture: place
 	$(call stage,picture,$(STAMPS)/place $(PROJECT_DIR)/scripts/layout_picture.tcl,$(PICTURE),\
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=1200 \
 	    openroad -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/layout_picture.tcl)
+
+ROUTED_PICTURE = $(PROJECT_DIR)/runs/$(DESIGN_NAME)_route.png
+picture-route: final
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(ROUTED_PICTURE) \
+	  PICTURE_WIDTH=1200 openroad -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/layout_picture.tcl
 
 early: place
 	$(call stage,early,$(STAMPS)/place $(CONSTRAINTS) $(SIGNOFF_FILES),$(BUILD)/signoff/$(DESIGN_NAME)-func.early,\

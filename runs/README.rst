@@ -57,6 +57,43 @@ the fix.
      - n/a
      - `mutants-first.rst`_
 
+   * - four timeline columns, routed
+     - routed, extracted
+     - -220
+     - -240.4
+     - -109 / -126
+     - 29,922
+     - 0
+     - 14,408
+     - `timeline-rows.rst`_
+   * - two timeline rows, fences
+     - routed, extracted
+     - -102.5
+     - -57.0
+     - +12 / -6
+     - 3,771
+     - 0
+     - 14,382
+     - `timeline-rows.rst`_
+   * - aa7cca8, frozen RTL
+     - routed, extracted
+     - +1.2
+     - 0
+     - -0.3 / -4.8
+     - 2,080
+     - 0
+     - 14,388
+     - `first-full-pass.rst`_
+   * - aa7cca8, whole sign-off, func
+     - sign-off
+     - -7.0
+     - -0.012
+     - see record
+     - n/a
+     - pass
+     - 14,388
+     - `first-full-pass.rst`_
+
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
 .. _first-placement.rst: first-placement.rst
@@ -64,3 +101,5 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _bench-horizon.rst: bench-horizon.rst
 .. _mutants-first.rst: mutants-first.rst
 .. _cell_counts.rst: cell_counts.rst
+.. _timeline-rows.rst: timeline-rows.rst
+.. _first-full-pass.rst: first-full-pass.rst

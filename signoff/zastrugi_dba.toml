@@ -108,14 +108,6 @@ scheme = "qualified"
 from = ["u_cdc.result_*"]
 reason = "read data and error held in core flops until the request falls, and taken by the fab side on the synchronized acknowledge"
 
-# Chain tails to the scan outputs, which func times against scan_clk
-[[crossing]]
-scheme = "static"
-from = ["u_*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan_out is each chain's tail ANDed with scan_mode, which is 0 in func, so the port holds 0 while core_clk runs"
-
 # Scan inserted in layout, compared in functional mode
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
