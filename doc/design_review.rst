@@ -229,3 +229,21 @@ testbench against the whole RTL.
      - minor
      - Only the write pointer decides whether the slot was taken.
      - ``+test=backpressure``, global route timing
+   * - The chain stitch reconnected every input of the scan_out gates that
+       was not on the scan_mode port net, and the gates see scan_mode through
+       a buffer, so in func every scan_out followed its chain tail.
+     - serious
+     - The stitch replaces only the input that a tie cell drives.
+     - equivalence of the layout netlist, shift simulation
+   * - Repair removed the hold buffers of the stagger delay lines, which are
+       on the dont-use list, so all group test clocks arrived together and
+       shift lost its stagger.
+     - serious
+     - The delay line cells are kept from the floorplan on.
+     - shift simulation (stagger step), clock report of every corner
+   * - In shift, the port registers lie in all four stagger groups, so 67 of
+       160 sit more than 0.25 ns from the mean test clock arrival.
+     - moderate
+     - None yet. Offsets for every port register, or port registers kept in
+       one group, would settle it.
+     - open (sign-off clocks check)
