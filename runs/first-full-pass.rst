@@ -80,3 +80,14 @@ closure round together with an ECO for the hold and slew items. VSS drop
 passes.
 The remaining checks of both variants are summarized in the README and carry
 rows in ``signoff/pending``.
+
+Sign-off, shift power variant
+-----------------------------
+
+On the same layout, 23 checks pass, crossings among them. Timing, the slew
+and port buffer items, the shift port skew and the mutant score are the same
+as in the functional variant. The drop is 0.89% on VDD and 0.70% on VSS at
+59 mW, so the drop row now names the functional variant alone; this run read
+the older, unnarrowed row and reports it as a row with nothing under it. The
+run read the pending list before the electrical and clocks rows were added,
+so it reports those two checks as failed rather than open.

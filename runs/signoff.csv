@@ -17,3 +17,21 @@ zastrugi_dba-func,setup_slack_ns,-0.006966
 zastrugi_dba-func,synth_cells,81193
 zastrugi_dba-func,timed_endpoints,114034
 zastrugi_dba-func,wire_length_um,1.2842e+06
+zastrugi_dba-shift,bench_grant_interval_cycles,4
+zastrugi_dba-shift,bench_grant_latency_cycles,13
+zastrugi_dba-shift,bench_load_end_ns,71929
+zastrugi_dba-shift,bench_load_start_ns,64635.1
+zastrugi_dba-shift,bench_sweep_cycles,128
+zastrugi_dba-shift,cell_area_um2,14387.9
+zastrugi_dba-shift,core_area_um2,47542.5
+zastrugi_dba-shift,die_area_um2,49929.4
+zastrugi_dba-shift,excepted_endpoints,16266
+zastrugi_dba-shift,exceptions,18
+zastrugi_dba-shift,hold_slack_ns,-0.10523
+zastrugi_dba-shift,max_delays_ns,3.409
+zastrugi_dba-shift,period_ns,0.909
+zastrugi_dba-shift,power_mw,59.1346
+zastrugi_dba-shift,setup_slack_ns,-0.006966
+zastrugi_dba-shift,synth_cells,81193
+zastrugi_dba-shift,timed_endpoints,114034
+zastrugi_dba-shift,wire_length_um,1.2842e+06
