@@ -21,8 +21,12 @@ source [file join $here zastrugi_dba_fab_ports.sdc]
 source [file join $here zastrugi_dba_crossings.sdc]
 source [file join $here zastrugi_dba_resets.sdc]
 
-# Scan outputs hold 0 here, since each is ANDed with scan_mode. They keep the
-# tester's budget against the test clock so that no output is left unconstrained.
+# Scan ports keep the tester's budget against the test clock, so that none is
+# left unconstrained. scan_out holds 0 here, since each is ANDed with scan_mode,
+# and the inputs are held by case analysis above.
 set scan_outside [at_mean_arrival scan_clk]
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set_input_delay {*}$scan_outside -max 2000 $scan_inputs
+set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]

@@ -29,9 +29,10 @@ modes = ["func"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.075]
 
+# The shift clock also reaches the scan-enable retiming flops in functional mode
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
 
@@ -59,6 +60,13 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Scan ports in functional mode, at their 2.0 ns budget
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Test modes: scan ports, and every other port the tester drives or strobes, against the shift clock
 [[timing.port]]
 name = ["*"]
@@ -82,7 +90,14 @@ max = 4.0
 figure = "bench_grant_latency_cycles"
 max = 13
 
-# Full-map sweep at the planned 6 search lanes
+# Full-map sweep: 1,024 map words at SEARCH_LANES words a cycle
+# (171 cycles at the planned 6 lanes; 128 at the 8 lanes set from trial synthesis)
 [[goal]]
 figure = "bench_sweep_cycles"
-max = 171
+max = 128
+
+# Outline fixed at RTL freeze: 62% starting utilization of the frozen netlist,
+# die 444.528 x 112.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 49930

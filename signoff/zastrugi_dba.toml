@@ -29,23 +29,6 @@ sdc = ["constraints/zastrugi_dba_shift.sdc"]
 name = "capture"
 sdc = ["constraints/zastrugi_dba_capture.sdc"]
 
-# The scan clock also reaches the two retiming flops of the clock block in
-# functional mode, with the specification's figures
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["func"]
-period_ns = 5.0
-uncertainty_ns = [0.008, 0.150]
-
-# Scan ports in functional mode. The requirements give scan ports 2.0 ns
-# without naming a mode, and the locked limits cover them only in shift and
-# capture. scan_out holds 0 in func but keeps the tester's budget; the scan
-# inputs are held by case analysis there.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 2.0]
-
 # Port registers that the shift stagger clocks away from the mean. The chain
 # heads and tails are in zastrugi_dba.scan.toml.
 [[timing.offset]]
