@@ -7,3 +7,8 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 export SYNTH_EFFORT ?= medium
 export SYNTH_SETUP_MARGIN ?= 80
 SYNTH_CMD = gatesyn $(PROJECT_DIR)/tools/synth.tcl
+
+# simulations and the equivalence proof
+include $(PROJECT_DIR)/tools/sim.mk
+include $(PROJECT_DIR)/tools/shift_sim.mk
+include $(PROJECT_DIR)/tools/eqcheck.mk
