@@ -7,7 +7,9 @@ BUILD ?= $(PROJECT_DIR)/build
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
+# tools, and the project's own simulations and equivalence proof, which name them
 include $(PROJECT_DIR)/tools/tools.mk
+.DEFAULT_GOAL := synth
 
 export DESIGN_NAME = zastrugi_dba
 # The RTL default sets the lane count unless SEARCH_LANES is given.
@@ -164,10 +166,6 @@ picture-route: final
 early: place
 	$(call stage,early,$(STAMPS)/place $(CONSTRAINTS) $(SIGNOFF_FILES),$(BUILD)/signoff/$(DESIGN_NAME)-func.early,\
 	  cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF))
-
-# the project's own simulations and the equivalence proof
-include $(PROJECT_DIR)/tools/sim.mk
-include $(PROJECT_DIR)/tools/shift_sim.mk $(PROJECT_DIR)/tools/eqcheck.mk
 
 # feed points of the IR analysis, which sign-off reads from a committed file
 .PHONY: bumps
