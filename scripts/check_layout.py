@@ -18,7 +18,7 @@ FLOW = PROJECT / "build" / "flow"
 RESULTS = FLOW / "results" / "asap7" / "zastrugi_dba" / "base"
 REPORTS = FLOW / "reports" / "asap7" / "zastrugi_dba" / "base"
 LEF_DIR = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
-FIXTURES = PROJECT / "tests" / "fixtures" / "layout"
+FIXTURES = PROJECT / "tests" / "cases" / "layout"
 
 CHAINS = 16
 GROUPS = 4
@@ -414,7 +414,7 @@ def run(args):
 
 
 def self_test(args):
-    # run the good fixture, then every bad case over it
+    # run the good case, then every bad case over it
     good = FIXTURES / "good"
     cases = sorted(path for path in FIXTURES.iterdir() if path.is_dir() and path.name != "good")
     inputs = {"def_file": "layout.def", "lef_dir": "lef", "outline": "outline.mk", "clock_report": "clock.rpt",
