@@ -208,3 +208,114 @@ signoff: ci clock-corners shift-sim
 # (for restarting a step by hand, e.g. make step-do-finish)
 step-%:
 	$(ORFS) $*
+
+# hand-off views for chip integration
+# The views describe HANDOFF_DB, the routed database unless an ECO has followed it, and
+# the GDS merged beside it. Run make final (or the ECO) first.
+HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
+HANDOFF_BUMPS ?= $(FLOW_RESULTS)
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_MODES = func shift capture
+HANDOFF_MODEL_CORNERS = SS FF
+HANDOFF_SPEF_CORNERS = SS FF TT
+HOOK_FILES = $(filter %.tcl %.mk,$(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES))
+IR_MAPS = $(wildcard $(PROJECT_DIR)/handoff/ir_*.csv $(PROJECT_DIR)/handoff/ir_*.png)
+HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME)_hooks.txt $(DESIGN_NAME).lef \
+  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
+  $(DESIGN_NAME).v $(DESIGN_NAME)_physical.v $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc) $(DESIGN_NAME)_scan_chains.json $(notdir $(IR_MAPS))
+HANDOFF_RUN = $(ORFS) run HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+step_start = @date +%s > $(HANDOFF_WORK)/$@.start
+step_end = @echo "$@ $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/$@.start) ))" | tee -a $(HANDOFF_WORK)/times.txt
+
+.PHONY: handoff handoff-start handoff-gds handoff-sdc handoff-physical handoff-models handoff-read handoff-copies
+
+handoff-start:
+	@test -s $(HANDOFF_DB) || { echo "handoff: no database $(HANDOFF_DB)"; exit 1; }
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/hooks $(HANDOFF_WORK)
+
+# routed GDS and the hooks that made it
+handoff-gds: handoff-start
+	$(step_start)
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(HOOK_FILES) $(HANDOFF)/hooks/
+	{ echo "database $(HANDOFF_DB)"; \
+	  echo "commit $$(git -C $(PROJECT_DIR) describe --always --dirty)"; \
+	  cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(HOOK_FILES)); } > $(HANDOFF)/$(DESIGN_NAME)_hooks.txt
+	$(step_end)
+
+# constraints of each mode in one file
+# Each mode is read twice on the database, from the project's files and flattened, and the
+# constraints that the timer holds must match. The model's copy may differ from the
+# functional one in the driving cells alone.
+handoff-sdc: handoff-start
+	$(step_start)
+	for mode in $(HANDOFF_MODES); do \
+	  python3 $(PROJECT_DIR)/scripts/flatten_sdc.py $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_$$mode.sdc \
+	    -o $(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
+	  for form in project flat; do \
+	    sdc=$$([ $$form = flat ] && echo $(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc || echo $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_$$mode.sdc); \
+	    $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_$$form \
+	      HANDOFF_SDC_IN=$$sdc HANDOFF_SDC_OUT=$(HANDOFF_WORK)/read_$${mode}_$$form.sdc > /dev/null || exit 1; \
+	  done; \
+	  diff <(grep -v '^#' $(HANDOFF_WORK)/read_$${mode}_project.sdc) <(grep -v '^#' $(HANDOFF_WORK)/read_$${mode}_flat.sdc) \
+	    > $(HANDOFF_WORK)/read_$$mode.diff || { echo "handoff: flat $$mode constraints read differently"; exit 1; }; \
+	  echo "handoff: $$mode constraints read the same flat"; \
+	done
+	python3 $(PROJECT_DIR)/scripts/flatten_sdc.py $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc \
+	  --drop set_driving_cell -o $(HANDOFF_WORK)/model.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_model \
+	  HANDOFF_SDC_IN=$(HANDOFF_WORK)/model.sdc HANDOFF_SDC_OUT=$(HANDOFF_WORK)/read_model.sdc > /dev/null
+	diff <(grep -v '^#' $(HANDOFF_WORK)/read_func_flat.sdc) <(grep -v '^#' $(HANDOFF_WORK)/read_model.sdc) \
+	  | grep '^[<>]' > $(HANDOFF_WORK)/read_model.diff || true
+	@if [ ! -s $(HANDOFF_WORK)/read_model.diff ] || grep -qv '^< set_driving_cell ' $(HANDOFF_WORK)/read_model.diff; then \
+	  echo "handoff: the model's constraints differ from func by more than the driving cells"; exit 1; \
+	fi
+	@echo "handoff: the model's constraints are func without $$(wc -l < $(HANDOFF_WORK)/read_model.diff) driving cells"
+	$(step_end)
+
+# netlists, parasitics at each corner, and the abstract
+handoff-physical: handoff-start
+	$(step_start)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_physical.tcl RUN_LOG_NAME_STEM=7_handoff_physical \
+	  HANDOFF_CORNERS="$(HANDOFF_SPEF_CORNERS)" > $(HANDOFF_WORK)/physical.log
+	python3 $(PROJECT_DIR)/scripts/check_abstract.py $(HANDOFF)/$(DESIGN_NAME).lef --bumps $(HANDOFF_BUMPS) --self-test
+	$(step_end)
+
+# timing models, one corner a session
+# A session with several corners gives the fast model the slow clock-to-output, which
+# hides hold misses at the top.
+handoff-models: handoff-physical handoff-sdc
+	$(step_start)
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=7_handoff_model_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_NAME)_$$corner.spef > $(HANDOFF_WORK)/model_$$corner.log || exit 1; \
+	  grep '^worst slack' $(HANDOFF_WORK)/model_$$corner.log | sed "s/^/handoff: $$corner model session, no driving cells, /"; \
+	done
+	$(step_end)
+
+# read every view back at each corner
+handoff-read: handoff-physical handoff-models
+	$(step_start)
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_read.tcl RUN_LOG_NAME_STEM=7_handoff_read_$$corner \
+	    HANDOFF_CORNER=$$corner > $(HANDOFF_WORK)/read_$$corner.log || exit 1; \
+	  grep -E '^(netlist|abstract|timing model)' $(HANDOFF_WORK)/read_$$corner.log | sed 's/^/handoff: read /'; \
+	done
+	$(step_end)
+
+# scan chains and IR maps
+handoff-copies: handoff-start
+	$(step_start)
+	cp $(FLOW_WORK)/scan_chains.json $(HANDOFF)/$(DESIGN_NAME)_scan_chains.json
+	@cmp -s $(FLOW_WORK)/scan_chains.json $(PROJECT_DIR)/handoff/$(DESIGN_NAME)_scan_chains.json || \
+	  echo "handoff: note that handoff/$(DESIGN_NAME)_scan_chains.json differs from this layout's chains"
+	cp $(IR_MAPS) $(HANDOFF)/
+	$(step_end)
+
+handoff: handoff-gds handoff-sdc handoff-physical handoff-models handoff-read handoff-copies
+	python3 $(PROJECT_DIR)/scripts/handoff_summary.py $(HANDOFF) --times $(HANDOFF_WORK)/times.txt $(HANDOFF_VIEWS)
