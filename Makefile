@@ -286,8 +286,8 @@ handoff-physical: handoff-start
 	$(step_end)
 
 # timing models, one corner a session
-# A session with several corners gives the fast model the slow clock-to-output, which
-# hides hold misses at the top.
+# With both corners loaded in one session, the fast model took the slow corner's minimum
+# clock periods and the slow setup of fab_rst_n.
 handoff-models: handoff-physical handoff-sdc
 	$(step_start)
 	for corner in $(HANDOFF_MODEL_CORNERS); do \
