@@ -458,21 +458,29 @@ module zdba_intake
 
   // stage 4: profile and elapsed time
 
-  logic [23:0] elapsed_raw;
+  logic [16:0] elapsed_low;
+  logic [7:0]  elapsed_high;
+  logic [7:0]  elapsed_high_borrow;
+  logic [7:0]  elapsed_top;
   logic [15:0] elapsed;
 
   assign profile_index = s3_entry.profile;
 
-  // Treat a report older than the last update as no elapsed time.
-  assign elapsed_raw = s3_stamp[23:0] - s3_entry.last_time;
+  // Subtract the two halves side by side and pick the upper half by the lower half's borrow. The entry
+  // arrives late from the store, and one 24-bit borrow chain plus the wire to stage 4 missed the clock.
+  assign elapsed_low = {1'b0, s3_stamp[15:0]} - {1'b0, s3_entry.last_time[15:0]};
+  assign elapsed_high = s3_stamp[23:16] - s3_entry.last_time[23:16];
+  assign elapsed_high_borrow = s3_stamp[23:16] - s3_entry.last_time[23:16] - 8'd1;
+  assign elapsed_top = elapsed_low[16] ? elapsed_high_borrow : elapsed_high;
 
+  // Treat a report older than the last update as no elapsed time.
   always_comb begin
-    if (elapsed_raw[23]) begin
+    if (elapsed_top[7]) begin
       elapsed = '0;
-    end else if (elapsed_raw[22:16] != '0) begin
+    end else if (elapsed_top[6:0] != '0) begin
       elapsed = 16'hFFFF;
     end else begin
-      elapsed = elapsed_raw[15:0];
+      elapsed = elapsed_low[15:0];
     end
   end
 
