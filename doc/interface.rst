@@ -515,6 +515,35 @@ must therefore keep the bus idle for three ``fab_clk`` cycles after
 access starts as soon as the core's acknowledge of any earlier transfer has
 fallen.
 
+Grant placement
+===============
+
+The arrival quantum p of a grant is its start plus the LLID's RTT. The core
+books the earliest fit of the request: the smallest p at or after now + LEAD,
+taken when its search starts, from which L quanta are free and end within the
+horizon (see Timeline map and search in the design specification). The channel
+mode decides where the quanta must be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Channels
+   * - 0, 1, 2
+     - channel 0
+   * - 3
+     - channel 1
+   * - 4
+     - channel 0 or channel 1, whichever gives the earlier fit, channel 0 on
+       a tie
+   * - 5
+     - channels 0 and 1 together
+
+The core starts each search from pointers that it keeps for each channel and
+length. They only shorten the search, so the grant is the same whichever
+pointers a search uses.
+
 Where requests meet
 ===================
 

@@ -271,6 +271,12 @@ the previous span is written at edge 14, so its rotation ORs that pending span
 into the words it read (see `Schedule and forwarding`_). With every request
 fitting its first window, a grant therefore leaves every 4 cycles.
 
+The interval holds under a full load in which every LLID reports and the LLIDs
+cover all six channel modes, one in eight of them bonded. Every request then
+fits its first window, because the starts of every mode come from the resume
+entries (see `Start of a search`_). The testbench's workload run gives LLIDs
+8n to 8n + 7 the modes 0, 0, 1, 2, 3, 3, 4 and 5.
+
 A search starts only while the grant output has at least two free FIFO slots.
 When the next search is chosen at edge 13, the result of the previous one has
 not yet been counted in the FIFO, so one slot is held for it and one for the
@@ -438,17 +444,18 @@ One LEAD serves every LLID. Software must keep LEAD at or above the largest
 configured RTT plus the time the GATE message needs to reach the ONU. The core
 does not check this rule.
 
-Each channel c keeps a first-free pointer F_c and four resume entries (R_ck,
-L_ck), one for each length class k: 1 to 63, 64 to 127, 128 to 255 and 256 to
-448 TQ. Each pointer has a valid bit. While they are valid these invariants
-hold:
+Each channel c keeps a first-free pointer F_c and, for each length class k (1
+to 63, 64 to 127, 128 to 255 and 256 to 448 TQ), two resume entries: the
+latest entry (R_ck, L_ck) and the shortest entry (Q_ck, M_ck). Each pointer
+has a valid bit. While they are valid these invariants hold:
 
 * no quantum in [base, F_c) is free,
-* no free run of L_ck or more quanta lies wholly in [base, R_ck).
+* no free run of L_ck or more quanta lies wholly in [base, R_ck),
+* no free run of M_ck or more quanta lies wholly in [base, Q_ck).
 
 Quanta ahead of base only fill (clearing works behind ``now``), so an older
 value of a pointer also satisfies its invariant. The start candidates can
-therefore be formed from state that is one or two cycles old. The pointers only
+therefore be formed from state that is a few cycles old. The pointers only
 save search time. That no two grants overlap rests on the map and on the
 forwarded pending span alone.
 
@@ -456,19 +463,40 @@ The start candidates are registered every cycle:
 
 * P_c = max(base, F_c), or base while F_c is not valid,
 * C_ck = the latest of P_c and every valid R_ck' of a lower class k' < k,
-* D_ck = max(C_ck, R_ck).
+* D_ck = max(C_ck, R_ck) and E_ck = max(C_ck, Q_ck).
 
 C_ck is a safe start for a request in class k because every lower class entry
-has L_ck' < L. D_ck is safe when L_ck <= L, because a run of L free quanta is
-also a run of at least L_ck. The start S depends on the channel mode:
+has L_ck' < L. D_ck is safe when L_ck <= L, and E_ck when M_ck <= L, because a
+run of L free quanta is also a run of at least L_ck or M_ck. For a request of
+length L in class k, the start on channel c is
 
-* Single channel (modes 0 to 3, on channel c, k = class(L)): S = D_ck if R_ck
-  is valid and L_ck <= L, else S = C_ck. Only channel c is read.
-* Either channel (mode 4): S_0 = P_0 and S_1 = P_1, without the resume
-  entries. Both channels read the same words, from the earlier of word(S_0)
-  and word(S_1), and each channel treats quanta before its own S_c as granted.
-* Bonded (mode 5): S = max(P_0, P_1). Both channels read the same words, and
-  the lanes evaluate the OR of the two maps.
+* S_c = D_ck if R_ck is valid and L_ck <= L,
+* else S_c = E_ck if Q_ck is valid and M_ck <= L,
+* else S_c = C_ck.
+
+S_0 and S_1 are registered from the queue head register, so the length
+compares stay off the read address path. The start S depends on the channel
+mode:
+
+* Single channel (modes 0 to 3, on channel c): S = S_c. Only channel c is
+  read.
+* Either channel (mode 4): both channels read the same words, from the
+  earlier of word(S_0) and word(S_1), and each channel treats quanta before
+  its own S_c as granted.
+* Bonded (mode 5): S = max(S_0, S_1). Both channels read the same words, and
+  the lanes evaluate the OR of the two maps. A bonded fit at p is a free run of
+  L quanta on each channel, so p is at or after both S_0 and S_1.
+
+The either and bonded starts take two more edges, for the word difference of
+S_0 and S_1 and its magnitude. A single-channel search that starts in the
+cycle after its request reached the head register therefore uses C_ck. An
+either or bonded search whose request has waited less than three edges there
+uses P_0 and P_1 in place of S_0 and S_1, which the first-free pointers give
+in time. This is the case of an idle scheduler. Under full load searches start
+four cycles apart, every
+request waits at least three edges, and the starts of a search reflect every
+grant but the last one (the last two for either and bonded), which its first
+window absorbs.
 
 A valid bit is cleared by a core reset and when its pointer is at or before
 ``now`` (pointer - now <= 0). A pointer is then never so old that a signed
@@ -551,12 +579,19 @@ After a write on channel c:
 * If p is at or before P_c as used by that search, F_c = p + L and becomes
   valid. This holds because [base, P_c) had no free quantum and [p, p + L) is
   now granted. A bonded grant that starts after P_c on a channel leaves that
-  channel's F_c behind the gap, and the resume entries let later
-  single-channel requests start beyond it.
-* For a single-channel or either request, the entry of class(L) on the winning
-  channel becomes (p + L, L) and valid. This holds because the search's start
-  was safe for L and it found no run of L between its start and p. A bonded
-  request updates no entry.
+  channel's F_c behind the gap, and the resume entries let later requests of
+  every mode start beyond it.
+* For a single-channel or either request, the latest entry of class(L) on the
+  winning channel becomes (p + L, L) and valid. The shortest entry of that
+  class becomes (p + L, L) too when it is not valid or when L <= M_ck. Both
+  hold because the search's start was safe for L and it found no run of L
+  between its start and p. A bonded request updates no entry.
+
+The shortest entry is needed because lengths within a class differ. A 10G
+grant of 14 TQ and a 25G grant of 47 TQ are both in class 0, and once the
+latest entry holds the longer one, the shorter request cannot use it. It would
+then start at C_ck, which the leftover of a gap behind a bonded grant can hold
+far behind the booked span, and sweep.
 
 Expiry clearing and initialization
 ----------------------------------

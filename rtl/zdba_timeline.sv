@@ -173,23 +173,23 @@ module zdba_timeline #(
     horizon_less <= horizon[31:6] - 26'(LANES);
   end
 
-  // first-free pointers and resume entries
+  // first-free pointers, latest and shortest resume entries
   logic [1:0][31:0]      first_free;
   logic [1:0][3:0][31:0] resume_time;
   logic [1:0][3:0][8:0]  resume_length;
   logic [1:0][3:0]       resume_valid;
+  logic [1:0][3:0][31:0] shortest_time;
+  logic [1:0][3:0][8:0]  shortest_length;
+  logic [1:0][3:0]       shortest_valid;
 
   // start candidates
   logic [1:0][3:0][31:0] early_start;
   logic [1:0][3:0][31:0] late_start;
   logic [1:0][3:0]       late_valid;
   logic [1:0][3:0][8:0]  late_length;
-  logic [31:0]           bonded_start;
-  logic [25:0]           either_gap;
-  logic [1:0][31:0]      either_free;
-  logic [25:0]           either_word;
-  logic [1:0][GAP_BITS-1:0] either_start_gap;
-  logic [1:0][5:0]       either_offset;
+  logic [1:0][3:0][31:0] late_short_start;
+  logic [1:0][3:0]       late_short_valid;
+  logic [1:0][3:0][8:0]  late_short_length;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_candidate
     logic [3:0][31:0] pool;
@@ -243,48 +243,37 @@ module zdba_timeline #(
       early_start[channel] <= early_next;
     end
 
-    // add each class's own entry one stage later
+    // add each class's own two entries one stage later
     for (genvar class_index = 0; class_index < 4; class_index++) begin : g_late
       logic [31:0] difference;
+      logic [31:0] short_difference;
       assign difference = resume_time[channel][class_index] - early_start[channel][class_index];
+      assign short_difference = shortest_time[channel][class_index] - early_start[channel][class_index];
       always_ff @(posedge clk) begin
         late_start[channel][class_index] <= !difference[31] && difference != '0 ? resume_time[channel][class_index] : early_start[channel][class_index];
         late_valid[channel][class_index] <= resume_valid[channel][class_index];
         late_length[channel][class_index] <= resume_length[channel][class_index];
+        late_short_start[channel][class_index] <= !short_difference[31] && short_difference != '0
+                                                  ? shortest_time[channel][class_index] : early_start[channel][class_index];
+        late_short_valid[channel][class_index] <= shortest_valid[channel][class_index];
+        late_short_length[channel][class_index] <= shortest_length[channel][class_index];
       end
-    end
-  end
-
-  // bonded and either-channel starts
-  always_ff @(posedge clk) begin
-    logic [31:0] difference;
-    difference = first_free[1] - first_free[0];
-    bonded_start <= !difference[31] ? first_free[1] : first_free[0];
-    either_gap <= first_free[1][31:6] - first_free[0][31:6];
-    either_free <= first_free;
-  end
-
-  always_ff @(posedge clk) begin
-    logic [25:0] magnitude;
-    logic [GAP_BITS-1:0] limited;
-    magnitude = either_gap[25] ? -either_gap : either_gap;
-    limited = magnitude >= 26'(2 ** (GAP_BITS - 1) - 1) ? GAP_BITS'(2 ** (GAP_BITS - 1) - 1) : GAP_BITS'(magnitude);
-    either_offset[0] <= either_free[0][5:0];
-    either_offset[1] <= either_free[1][5:0];
-    if (either_gap[25]) begin
-      either_word <= either_free[1][31:6];
-      either_start_gap[0] <= limited;
-      either_start_gap[1] <= '0;
-    end else begin
-      either_word <= either_free[0][31:6];
-      either_start_gap[0] <= '0;
-      either_start_gap[1] <= limited;
     end
   end
 
   // start selection from the queue head
   logic [1:0]               request_class;
   logic [1:0][31:0]         single_start;
+  logic [1:0][31:0]         head_start;
+  logic [2:0]               head_held;
+  logic                     pair_ready;
+  logic [1:0][1:0][31:0]    pair_source;
+  logic [1:0][31:0]         bonded_start;
+  logic [1:0][25:0]         either_gap;
+  logic [1:0][1:0][31:0]    either_free;
+  logic [1:0][25:0]         either_word;
+  logic [1:0][1:0][GAP_BITS-1:0] either_start_gap;
+  logic [1:0][1:0][5:0]     either_offset;
   logic [25:0]              start_word;
   logic [1:0][GAP_BITS-1:0] start_gap;
   logic [1:0][5:0]          start_offset;
@@ -297,16 +286,76 @@ module zdba_timeline #(
 
   assign request_class = length_class(req.length);
 
+  // prefer the latest entry of the class, then the shortest, where the length allows
   for (genvar channel = 0; channel < 2; channel++) begin : g_single
-    assign single_start[channel] = late_valid[channel][request_class] && late_length[channel][request_class] <= req.length
-                                   ? late_start[channel][request_class] : early_start[channel][request_class];
+    logic latest_fits;
+    logic shortest_fits;
+    assign latest_fits = late_valid[channel][request_class] && late_length[channel][request_class] <= req.length;
+    assign shortest_fits = late_short_valid[channel][request_class] && late_short_length[channel][request_class] <= req.length;
+    always_comb begin
+      if (latest_fits) begin
+        single_start[channel] = late_start[channel][request_class];
+      end else if (shortest_fits) begin
+        single_start[channel] = late_short_start[channel][request_class];
+      end else begin
+        single_start[channel] = early_start[channel][request_class];
+      end
+    end
+  end
+
+  // Register the head request's starts, so that no length compare lies on the read address path. A
+  // request that starts in the cycle after it reached the head takes the early start of its class instead.
+  always_ff @(posedge clk) begin
+    head_start <= single_start;
+  end
+
+  // Form bonded and either-channel starts from two sources, the first-free pointers (source 0) and the
+  // head request's registered starts (source 1). Source 1 is used once the head has waited three edges,
+  // when both of its stages hold that request, and source 0 serves a request that starts sooner.
+  assign pair_ready = head_held[2];
+  assign pair_source[0] = first_free;
+  assign pair_source[1] = head_start;
+
+  for (genvar source = 0; source < 2; source++) begin : g_pair
+    always_ff @(posedge clk) begin
+      logic [31:0] difference;
+      difference = pair_source[source][1] - pair_source[source][0];
+      bonded_start[source] <= !difference[31] ? pair_source[source][1] : pair_source[source][0];
+      either_gap[source] <= pair_source[source][1][31:6] - pair_source[source][0][31:6];
+      either_free[source] <= pair_source[source];
+    end
+
+    always_ff @(posedge clk) begin
+      logic [25:0] magnitude;
+      logic [GAP_BITS-1:0] limited;
+      magnitude = either_gap[source][25] ? -either_gap[source] : either_gap[source];
+      limited = magnitude >= 26'(2 ** (GAP_BITS - 1) - 1) ? GAP_BITS'(2 ** (GAP_BITS - 1) - 1) : GAP_BITS'(magnitude);
+      either_offset[source][0] <= either_free[source][0][5:0];
+      either_offset[source][1] <= either_free[source][1][5:0];
+      if (either_gap[source][25]) begin
+        either_word[source] <= either_free[source][1][31:6];
+        either_start_gap[source][0] <= limited;
+        either_start_gap[source][1] <= '0;
+      end else begin
+        either_word[source] <= either_free[source][0][31:6];
+        either_start_gap[source][0] <= '0;
+        either_start_gap[source][1] <= limited;
+      end
+    end
+  end
+
+  // single-channel starts at the read
+  logic [1:0][31:0] channel_start;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel_start
+    assign channel_start[channel] = head_held[0] ? head_start[channel] : early_start[channel][request_class];
   end
 
   always_comb begin
-    start_word = single_start[0][31:6];
+    start_word = channel_start[0][31:6];
     start_gap = '0;
-    start_offset[0] = single_start[0][5:0];
-    start_offset[1] = single_start[1][5:0];
+    start_offset[0] = channel_start[0][5:0];
+    start_offset[1] = channel_start[1][5:0];
     start_enable = 2'b00;
     start_read = 2'b00;
     start_bonded = 1'b0;
@@ -316,20 +365,20 @@ module zdba_timeline #(
         start_read = 2'b01;
       end
       MODE_50G_CH1: begin
-        start_word = single_start[1][31:6];
+        start_word = channel_start[1][31:6];
         start_enable = 2'b10;
         start_read = 2'b10;
       end
       MODE_50G_EITHER: begin
-        start_word = either_word;
-        start_gap = either_start_gap;
-        start_offset = either_offset;
+        start_word = either_word[pair_ready];
+        start_gap = either_start_gap[pair_ready];
+        start_offset = either_offset[pair_ready];
         start_enable = 2'b11;
         start_read = 2'b11;
       end
       MODE_50G_BONDED: begin
-        start_word = bonded_start[31:6];
-        start_offset[0] = bonded_start[5:0];
+        start_word = bonded_start[pair_ready][31:6];
+        start_offset[0] = bonded_start[pair_ready][5:0];
         start_enable = 2'b01;
         start_read = 2'b11;
         start_bonded = 1'b1;
@@ -403,6 +452,17 @@ module zdba_timeline #(
   assign req_ready = init_finished && !write_valid && (!busy || win_done) && grant_free >= 3'd2
                      && !(refund_valid && !refund_ready) && !(win_done && !win_found);
   assign start = req_valid && req_ready;
+
+  // count the edges that the head request has waited, up to three
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_held <= '0;
+    end else if (req_valid && !start) begin
+      head_held <= {head_held[1:0], 1'b1};
+    end else begin
+      head_held <= '0;
+    end
+  end
 
   // give clearing the slot ahead of a continuing scan, but never twice running
   assign do_clear = clear_want && !write_valid && !start && !(busy && clear_last);
@@ -882,20 +942,46 @@ module zdba_timeline #(
 
     for (genvar class_index = 0; class_index < 4; class_index++) begin : g_resume
       logic [31:0] ahead_of_now;
+      logic [31:0] short_ahead_of_now;
+      logic        booked;
+      logic        shorter;
       assign ahead_of_now = resume_time[channel][class_index] - now_reg;
+      assign short_ahead_of_now = shortest_time[channel][class_index] - now_reg;
+      assign booked = granted && !search_bonded && grant_class == 2'(class_index);
+      assign shorter = !shortest_valid[channel][class_index] || search_request.length <= shortest_length[channel][class_index];
+
       always_ff @(posedge clk) begin
         if (!init_finished) begin
           resume_valid[channel][class_index] <= 1'b0;
-        end else if (granted && !search_bonded && grant_class == 2'(class_index)) begin
+        end else if (booked) begin
           resume_valid[channel][class_index] <= 1'b1;
         end else if (ahead_of_now[31] || ahead_of_now == '0) begin
           resume_valid[channel][class_index] <= 1'b0;
         end
       end
+
       always_ff @(posedge clk) begin
-        if (granted && !search_bonded && grant_class == 2'(class_index)) begin
+        if (booked) begin
           resume_time[channel][class_index] <= grant_end;
           resume_length[channel][class_index] <= search_request.length;
+        end
+      end
+
+      // keep the entry of the shortest request until it expires, for requests shorter than the latest
+      always_ff @(posedge clk) begin
+        if (!init_finished) begin
+          shortest_valid[channel][class_index] <= 1'b0;
+        end else if (booked && shorter) begin
+          shortest_valid[channel][class_index] <= 1'b1;
+        end else if (short_ahead_of_now[31] || short_ahead_of_now == '0) begin
+          shortest_valid[channel][class_index] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (booked && shorter) begin
+          shortest_time[channel][class_index] <= grant_end;
+          shortest_length[channel][class_index] <= search_request.length;
         end
       end
     end

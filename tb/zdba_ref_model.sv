@@ -337,7 +337,8 @@ package zdba_ref_model;
       return half == 0 ? bits[31:0] : bits[63:32];
     endfunction
 
-    // earliest fit of the search, with the time held still
+    // Place each search at its earliest fit from now + LEAD, with the time held still. The core's first-free
+    // pointers and resume entries only shorten its searches and never move a grant, so they are not modelled.
     function bit predict(input logic [2:0] mode, input int unsigned length, input logic [31:0] now,
                          output logic [1:0] channels, output logic [31:0] arrival);
       logic [31:0] base;
