@@ -153,8 +153,7 @@ Second review
      - serious
      - Each channel keeps four resume entries by length class (1 to 63, 64 to
        127, 128 to 255, 256 to 448 TQ). A single-channel request starts at the
-       latest one that applies to its length, and bonded and either requests
-       use the first-free pointers only.
+       latest one that applies to its length.
      - ``+test=workload`` (mixed lengths), ``+test=channels``
 
 Later findings
@@ -193,9 +192,13 @@ testbench against the whole RTL.
        first-free pointers only and leave gaps that later searches must
        sweep past.
      - moderate
-     - None yet. The workload run uses the 10G, 25G and single-channel and
-       either 50G modes, and the interval figure is stated for that mix.
-     - open
+     - The leftover of a gap behind a bonded grant held the first-free
+       pointer for good, and either and bonded requests, and any request
+       shorter than its class's latest entry, started there (24.4 cycles with
+       the workload's mix). Each class now also keeps the entry of its
+       shortest request, and either and bonded requests start from both
+       channels' resume entries. The interval is 4.0 cycles.
+     - ``+test=workload`` (one LLID in eight bonded)
    * - A transfer in the first two ``fab_clk`` cycles after ``fab_rst_n``
        rises is ignored with OKAY, because the slave is still in its
        synchronized reset.

@@ -891,9 +891,8 @@ package zdba_bench;
       real mean;
       longint start_cycle;
 
-      // Leave bonded LLIDs out of the load. A bonded grant starts at the later channel's first free quantum
-      // and leaves a hole on the other channel, so later searches there sweep and grants slow down.
-      modes = '{0, 0, 1, 2, 3, 3, 4, 4};
+      // every channel mode, one LLID in eight bonded
+      modes = '{0, 0, 1, 2, 3, 3, 4, 5};
       set_garbage(0);
       watchdog_ns = 400_000;
       bring_up(32'h0010_0000);
