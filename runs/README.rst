@@ -93,6 +93,15 @@ the fix.
      - pass
      - 14,388
      - `first-full-pass.rst`_
+   * - 7f6b63c, search start for the bonded full load
+     - placed, after repair
+     - -25.3
+     - -0.061
+     - +21.7 / +1.7
+     - n/a
+     - n/a
+     - 13,655
+     - `bonded-full-load.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -103,3 +112,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _cell_counts.rst: cell_counts.rst
 .. _timeline-rows.rst: timeline-rows.rst
 .. _first-full-pass.rst: first-full-pass.rst
+.. _bonded-full-load.rst: bonded-full-load.rst
