@@ -38,6 +38,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # floorplan
 # The outline comes from the synthesized area (floorplan.tcl writes outline.mk).
 -include $(WORK_HOME)/outline.mk
+# core width and height fixed at RTL freeze, from 62% starting utilization of the frozen netlist
+export FLOORPLAN_CORE = 440.208 108.000
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
 export MACRO_ROWS_HALO_X = 6

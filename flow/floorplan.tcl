@@ -96,6 +96,13 @@ if {$core_height < $least_height} {
 }
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 
+# keep the outline that was fixed at RTL freeze
+# Later RTL changes move the area a little, and the outline must not follow them.
+if {[info exists ::env(FLOORPLAN_CORE)] && $::env(FLOORPLAN_CORE) ne ""} {
+  puts [format "Outline from this netlist's area %.3f x %.3f um, kept at the frozen %s um" $core_width $core_height $::env(FLOORPLAN_CORE)]
+  lassign $::env(FLOORPLAN_CORE) core_width core_height
+}
+
 # margin between die and core: one height step on every side
 set margin $height_step
 set die_width [expr {$core_width + 2 * $margin}]
