@@ -45,7 +45,7 @@ FLOORPLAN_FILES = $(addprefix $(PROJECT_DIR)/flow/,config.mk layer_rc.tcl floorp
 PLACE_FILES = $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl report_timing.tcl)
 CTS_FILES = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl shift_repair.tcl) \
   $(PROJECT_DIR)/constraints/zastrugi_dba_shift.sdc
-GRT_FILES = $(addprefix $(PROJECT_DIR)/flow/,route.mk grt_post.tcl)
+GRT_FILES = $(addprefix $(PROJECT_DIR)/flow/,route.mk grt_pre.tcl grt_post.tcl)
 # The flow copies its SDC into its results folder, so it is given one line that sources the
 # project's constraints where they stand.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
