@@ -92,7 +92,8 @@ puts "Clock gates joined to the scan enable: $joined, tie cells dropped: $droppe
 
 # buffer the scan outputs
 # Each scan_out port is driven straight by its chain's AND gate, which the flow's port
-# buffering passes by, so every port gets a buffer of its own between gate and pin.
+# buffering passes by, so every port gets a buffer of its own between gate and pin. The
+# buffers are kept from repair, which otherwise removed 12 of the 16 during placement.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -116,6 +117,7 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
   incr buffered
 }
 puts "Scan outputs buffered: $buffered"
