@@ -12,6 +12,9 @@ export CTS_ARGS = -max_skew 30 -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L B
 # trunks from the west pins to the group roots (cts_pre.tcl)
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS = M6-M7
+# balance of the west pair of groups against the east pair: um of wire, and buffers
+export CLOCK_TRUNK_WEST_LEAD = 70
+export CLOCK_TRUNK_EAST_RELAYS = 1
 
 # register clock gates (cts_pre.tcl): widest spread of loads in um that a gate drives alone
 export CLOCK_GATE_SPAN = 40

@@ -202,13 +202,15 @@ dict for {group inst} $roots {
 # The west pair of roots forks at W, the east pair at E, and the trunk forks at F, each at
 # equal wire length to both sides. The branch forks lie on the row of the first root of their
 # pair, which keeps the west fork in the band above the LLID store, and the trunk fork on the
-# row of the east fork.
+# row of the east fork. The trees of groups 0 and 1 come out about 35 ps later than those of
+# groups 2 and 3, so the west side is given less wire than the east (CLOCK_TRUNK_WEST_LEAD)
+# and the east branch relay buffers (CLOCK_TRUNK_EAST_RELAYS), in the core and test trunks alike.
 set west_fork [along [dict get $root_at 0] [dict get $root_at 1] [expr {[distance [dict get $root_at 0] [dict get $root_at 1]] / 2.0}] horizontal]
 set east_fork [along [dict get $root_at 2] [dict get $root_at 3] [expr {[distance [dict get $root_at 2] [dict get $root_at 3]] / 2.0}] horizontal]
 set west_reach [distance $west_fork [dict get $root_at 0]]
 set east_reach [distance $east_fork [dict get $root_at 2]]
 set fork_span [distance $west_fork $east_fork]
-set trunk_fork [along $west_fork $east_fork [expr {($fork_span + $east_reach - $west_reach) / 2.0}] vertical]
+set trunk_fork [along $west_fork $east_fork [expr {($fork_span + $east_reach - $west_reach - $::env(CLOCK_TRUNK_WEST_LEAD)) / 2.0}] vertical]
 set branch_fork [dict create 0 $west_fork 1 $west_fork 2 $east_fork 3 $east_fork]
 puts [format "clock trunk forks: trunk %.1f %.1f, west %.1f %.1f, east %.1f %.1f um" {*}$trunk_fork {*}$west_fork {*}$east_fork]
 dict for {group at} $root_at {
@@ -234,6 +236,15 @@ proc root_pin {roots group name} {
   return [get_pins [[dict get $roots $group] getName]/$name]
 }
 
+# relay buffers evenly along the way from the trunk fork to the east fork, nearest the fork first
+proc east_relays {name from to loads} {
+  set length [distance $from $to]
+  set count $::env(CLOCK_TRUNK_EAST_RELAYS)
+  for {set relay 1} {$relay <= $count} {incr relay} {
+    trunk_buffer ${name}_$relay [along $from $to [expr {$length * $relay / ($count + 1.0)}] vertical] -load_pins $loads
+  }
+}
+
 # core_clk: one tree for all four roots
 set core_port [$block findBTerm core_clk]
 set core_pin_at [list [expr {double([[$core_port getBBox] xMax]) / $dbu + 4.0}] [expr {double([[$core_port getBBox] yMin]) / $dbu}]]
@@ -241,6 +252,7 @@ set core_loads [lmap group {0 1 2 3} {root_pin $roots $group B1}]
 trunk_buffer clk_core_trunk_pin $core_pin_at -load_pins $core_loads
 trunk_buffer clk_core_trunk_fork $trunk_fork -load_pins $core_loads
 trunk_buffer clk_core_trunk_west $west_fork -load_pins [list [root_pin $roots 0 B1] [root_pin $roots 1 B1]]
+east_relays clk_core_trunk_relay $trunk_fork $east_fork [list [root_pin $roots 2 B1] [root_pin $roots 3 B1]]
 trunk_buffer clk_core_trunk_east $east_fork -load_pins [list [root_pin $roots 2 B1] [root_pin $roots 3 B1]]
 
 # test clocks: one chain a group through the same points
@@ -252,6 +264,9 @@ dict for {group fork} $branch_fork {
   set load [root_pin $roots $group A1]
   trunk_buffer clk_test_trunk_${group}_pin $scan_pin_at -load_pins $load
   trunk_buffer clk_test_trunk_${group}_fork $trunk_fork -load_pins $load
+  if {$group >= 2} {
+    east_relays clk_test_trunk_${group}_relay $trunk_fork $fork $load
+  }
   trunk_buffer clk_test_trunk_${group}_branch $fork -load_pins $load
 }
 
