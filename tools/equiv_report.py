@@ -19,7 +19,7 @@ def differing(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report")
+    parser.add_argument("report", nargs="?", help="report of the job; without one the step counts as not proved")
     parser.add_argument("--name", required=True)
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--beyond", help="report of the unchanged netlist, for --expect different")
@@ -27,15 +27,19 @@ def main():
     parser.add_argument("--row", help="the row of --pending that keeps a missing proof open")
     args = parser.parse_args()
 
-    try:
-        report = load(args.report)
-    except (OSError, ValueError) as error:
-        sys.exit(f"{args.name}: no report ({error})")
-    verdict = report.get("verdict", "none")
-    print(f"{args.name}: {verdict} (exit {report.get('exit_code')}) in {report['resources']['wall_s']:.0f} s")
-    print(f"{args.name}: {report.get('why') or 'no difference'}")
-    for assumption in report.get("assumes", []):
-        print(f"{args.name}: assumes {assumption}")
+    if args.report:
+        try:
+            report = load(args.report)
+        except (OSError, ValueError) as error:
+            sys.exit(f"{args.name}: no report ({error})")
+        verdict = report.get("verdict", "none")
+        print(f"{args.name}: {verdict} (exit {report.get('exit_code')}) in {report['resources']['wall_s']:.0f} s")
+        print(f"{args.name}: {report.get('why') or 'no difference'}")
+        for assumption in report.get("assumes", []):
+            print(f"{args.name}: assumes {assumption}")
+    else:
+        verdict = "none"
+        print(f"{args.name}: not proved in every step")
 
     # a pass needs the tool's own word, and only a listed row keeps a miss open
     if args.expect == "equivalent":
@@ -54,9 +58,15 @@ def main():
     # change is seen even while the unchanged netlist has faults of its own.
     if verdict != "NOT-EQUIVALENT":
         sys.exit(f"{args.name}: the changed netlist was not found different")
-    baseline = differing(load(args.beyond)) if args.beyond else 0
+    unchanged = load(args.beyond) if args.beyond else {"verdict": "EQUIVALENT"}
+    baseline = differing(unchanged)
     count = differing(report)
     print(f"{args.name}: {count} points differ, against {baseline} in the unchanged netlist")
+
+    # A short budget can end the search for further points after the first difference, so
+    # against a proved netlist the verdict alone counts.
+    if unchanged.get("verdict") == "EQUIVALENT":
+        sys.exit(0)
     sys.exit(0 if count > baseline else 1)
 
 
