@@ -924,16 +924,23 @@ module zdba_timeline #(
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_pointer
     logic [31:0] from_free;
+    logic [31:0] from_base;
     logic [31:0] behind_base;
     logic granted;
+    logic adjoins;
     assign from_free = win_arrival - first_free[channel];
+    assign from_base = win_arrival - base;
     assign behind_base = first_free[channel] - base;
     assign granted = win_done && win_found && win_channels[channel];
+
+    // Take a grant at or before max(base, F) by comparing p with each in parallel, not with their maximum, to
+    // keep one subtraction on the path. Base counts too, because F can trail base by a cycle after a time step.
+    assign adjoins = from_free[31] || from_free == '0 || from_base[31] || from_base == '0;
 
     always_ff @(posedge clk) begin
       if (!init_finished) begin
         first_free[channel] <= base;
-      end else if (granted && (from_free[31] || from_free == '0)) begin
+      end else if (granted && adjoins) begin
         first_free[channel] <= grant_end;
       end else if (behind_base[31]) begin
         first_free[channel] <= base;
