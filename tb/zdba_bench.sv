@@ -17,6 +17,7 @@ package zdba_bench;
   localparam logic [15:0] CNT_NOFIT = 16'h001C;
   localparam logic [15:0] CNT_DROPPED = 16'h0020;
   localparam logic [15:0] CNT_NOREQ = 16'h0024;
+  localparam int BURST_LIMIT_TQ = 65472;
   localparam logic [15:0] PROFILE_BASE = 16'h0100;
   localparam logic [15:0] MAP_BASE = 16'h4000;
   localparam logic [15:0] LLID_BASE = 16'h8000;
@@ -88,6 +89,7 @@ package zdba_bench;
     logic [127:0] gnt_held = '0;
     bit record_grants = 0;
     longint grant_cycles [$];
+    grant_t grant_words [$];
     logic [31:0] quiet_floor = '0;
     bit quiet_floor_valid = 0;
     bit exact_mode = 0;
@@ -290,7 +292,10 @@ package zdba_bench;
           model.grant_seen(grant_t'(pins.gnt_data), cycle, gnt_visible_cycle, pins.mpcp_time);
           grant_count++;
           last_grant_cycle = cycle;
-          if (record_grants) grant_cycles.push_back(cycle);
+          if (record_grants) begin
+            grant_cycles.push_back(cycle);
+            grant_words.push_back(grant_t'(pins.gnt_data));
+          end
           gnt_shown = 0;
         end
       end
@@ -890,6 +895,8 @@ package zdba_bench;
       int window_end;
       real mean;
       longint start_cycle;
+      int booked [2];
+      int longest;
 
       // every channel mode, one LLID in eight bonded
       modes = '{0, 0, 1, 2, 3, 3, 4, 5};
@@ -912,6 +919,7 @@ package zdba_bench;
       set_time_mode(TIME_REAL);
       set_record_grants(1);
       grant_cycles.delete();
+      grant_words.delete();
       start_cycle = cycle;
       for (int l = 0; l < 2048; l++) send_bytes(l, $urandom_range(200, 1), 32'h0000_4000 + l);
       while (report_queue.size() != 0 || pins.rpt_valid === 1'b1) begin
@@ -939,6 +947,24 @@ package zdba_bench;
         if (mean > 4.0) fail($sformatf("mean grant interval %0.3f cycles is over 4.0", mean));
       end
       if (model.grants != 2048) fail($sformatf("%0d grants for 2048 reports", model.grants));
+
+      // The interval holds for a burst from an empty map that the map can hold. Past that, searches end
+      // without a fit and sweep to the horizon.
+      booked = '{0, 0};
+      longest = 0;
+      foreach (grant_words[g]) begin
+        for (int c = 0; c < 2; c++) begin
+          if (grant_words[g].channels[c]) booked[c] += int'(grant_words[g].length);
+        end
+        if (int'(grant_words[g].length) > longest) longest = int'(grant_words[g].length);
+      end
+      note($sformatf("burst booked %0d TQ on channel 0 and %0d TQ on channel 1, longest grant %0d TQ",
+                     booked[0], booked[1], longest));
+      for (int c = 0; c < 2; c++) begin
+        if (booked[c] >= BURST_LIMIT_TQ) begin
+          fail($sformatf("the burst books %0d TQ on channel %0d, not below %0d", booked[c], c, BURST_LIMIT_TQ));
+        end
+      end
       check_counters("workload");
       for (int l = 5; l < 2048; l += 97) check_llid(l);
     endtask
