@@ -206,12 +206,16 @@ grant is offered until the edge at which it is taken. No path runs from
 ``gnt_ready`` to ``gnt_valid`` or ``gnt_data`` within a cycle. Grants leave in
 the order in which their reports were taken. The block never withdraws or moves
 a grant that waits for ``gnt_ready``, so you must take grants soon enough for
-them to reach the ONU before their start.
+them to reach the ONU before their start. The core does not bound that wait,
+and LEAD must cover it (see Grant placement).
 
 ``mpcp_time`` must never go back, and it may advance by at most 64 TQ per
 ``core_clk`` cycle. It passes one boundary register, and that registered value
-is the ``now`` of the design specification. Larger steps are safe but give
-no-fit results until expiry clearing has caught up.
+is the ``now`` of the design specification. Larger steps give no-fit results
+until expiry clearing has caught up. ``mpcp_time`` must not advance by more
+than LEAD between a search's first read and the moment its grant is taken.
+A larger step gives a grant whose start has passed, and its span can stay
+booked in the ring one map period later. The core does not detect this.
 
 AHB-Lite
 --------
@@ -520,9 +524,15 @@ Grant placement
 
 The arrival quantum p of a grant is its start plus the LLID's RTT. The core
 books the earliest fit of the request: the smallest p at or after now + LEAD,
-taken when its search starts, from which L quanta are free and end within the
-horizon (see Timeline map and search in the design specification). The channel
-mode decides where the quanta must be free.
+taken at the first read of its search, from which L quanta are free and end
+within the horizon (see Timeline map and search in the design specification).
+The channel mode decides where the quanta must be free.
+
+LEAD therefore counts from that read, and you must set it to at least the
+largest RTT, plus the time the GATE message needs to reach the ONU, plus the
+time from the read until the grant is taken. A grant is offered 4 cycles after
+the read when it fits the first window of its search, one cycle later for each
+further window, and is then taken when ``gnt_ready`` allows.
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +591,10 @@ result is always that of one of the orders, never a mix of the two.
        one cycle after its grant is first offered, so a map read started after
        you see the grant returns it.
    * - Expiry clearing and span write-back
-     - They never share an edge, and never a word, because clearing zeroes
-       words behind the current time and every span lies at or after now +
-       LEAD. Their order is free.
+     - They never share an edge. They never share a word while ``mpcp_time``
+       advances by at most LEAD from a search's first read to its write,
+       because clearing zeroes words behind the current time and every span
+       lies at or after now + LEAD at that read. Their order is free.
    * - ``gnt_ready`` at 0 with the grant FIFO full
      - ``gnt_valid`` and ``gnt_data`` hold. No search starts while fewer than
        two FIFO slots are free, the request queue fills, and ``rpt_ready``

@@ -271,11 +271,29 @@ the previous span is written at edge 14, so its rotation ORs that pending span
 into the words it read (see `Schedule and forwarding`_). With every request
 fitting its first window, a grant therefore leaves every 4 cycles.
 
-The interval holds under a full load in which every LLID reports and the LLIDs
-cover all six channel modes, one in eight of them bonded. Every request then
-fits its first window, because the starts of every mode come from the resume
-entries (see `Start of a search`_). The testbench's workload run gives LLIDs
-8n to 8n + 7 the modes 0, 0, 1, 2, 3, 3, 4 and 5.
+A request fits its first window when its fit ends within the N words read
+from its start word, that is when (S mod 64) + (p - S) + L <= 64N. Under
+load p - S is made of the spans that the start does not reflect (see `Start
+of a search`_) and any gaps between them that are too short for the request.
+At N = 6 two back-to-back requests on one channel therefore keep the interval
+only while each is at most about 160 TQ long, and a 448 TQ grant fits its first
+window only at N = 8, or at N = 7 from a word-aligned start. Longer requests
+are granted at the same earliest fit and take one more cycle for each further
+window.
+
+The interval is measured over a bounded burst, not a sustained load. The
+two channels carry about 0.11 TQ per cycle together, while a grant every 4
+cycles books at least 0.25 TQ per cycle, so any load that keeps the interval
+fills the maps. A search that then ends with no fit updates no pointer, and
+every further request of that class sweeps to the horizon. The testbench's
+workload run starts from an empty map with ``mpcp_time`` at its real rate and
+offers one report of 1 to 200 bytes from each of the 2,048 LLIDs, back to back,
+so that ``rpt_ready`` paces them at the rate at which grants leave. LLIDs 8n
+to 8n + 7 have the modes 0, 0, 1, 2, 3, 3, 4 and 5. The burst books 40,256 TQ
+on channel 0 and 38,528 TQ on channel 1, with grants of at most 47 TQ, and the
+run fails if either channel reaches the 65,472 TQ reach. The interval is the
+mean from the 33rd grant to the last grant made while reports were still
+waiting, and must be at most 4.0 cycles.
 
 A search starts only while the grant output has at least two free FIFO slots.
 When the next search is chosen at edge 13, the result of the previous one has
@@ -440,38 +458,52 @@ Start of a search
 -----------------
 
 ``now`` is ``mpcp_time`` after one boundary register, and base = now + LEAD.
-One LEAD serves every LLID. Software must keep LEAD at or above the largest
-configured RTT plus the time the GATE message needs to reach the ONU. The core
-does not check this rule.
+One LEAD serves every LLID. A search masks every quantum below the base taken
+at its first read, so LEAD counts from that read. It must cover the largest
+configured RTT, the time the GATE message needs to reach the ONU, and the
+advance of ``mpcp_time`` from the first read until the grant leaves the grant
+FIFO. That is 4 cycles for a first-window fit, one more for each further
+window, and the wait for ``gnt_ready``, which the core does not bound. The
+core checks none of this.
 
 Each channel c keeps a first-free pointer F_c and, for each length class k (1
 to 63, 64 to 127, 128 to 255 and 256 to 448 TQ), two resume entries: the
-latest entry (R_ck, L_ck) and the shortest entry (Q_ck, M_ck). Each pointer
-has a valid bit. While they are valid these invariants hold:
+latest entry (R_ck, L_ck) and the shortest entry (Q_ck, M_ck). Each resume
+entry has a valid bit. F_c has none. It is set to base when the map clear ends
+and takes base at the edge after base passes it. These invariants hold:
 
 * no quantum in [base, F_c) is free,
-* no free run of L_ck or more quanta lies wholly in [base, R_ck),
-* no free run of M_ck or more quanta lies wholly in [base, Q_ck).
+* while R_ck is valid, no free run of L_ck or more quanta starts in
+  [base, R_ck),
+* while Q_ck is valid, no free run of M_ck or more quanta starts in
+  [base, Q_ck).
 
-Quanta ahead of base only fill (clearing works behind ``now``), so an older
-value of a pointer also satisfies its invariant. The start candidates can
-therefore be formed from state that is a few cycles old. The pointers only
-save search time. That no two grants overlap rests on the map and on the
-forwarded pending span alone.
+A run that starts before R_ck and ends after it is excluded too. A form that
+only excludes runs lying wholly before R_ck would allow a start past an
+earlier fit, and an assertion must check the form above. Quanta ahead of base
+only fill (clearing works behind ``now``), so an older value of a pointer also
+satisfies its invariant. The start candidates can therefore be formed from
+state that is a few cycles old. The pointers only save search time. That no
+two grants overlap rests on the map and on the forwarded pending span alone.
 
-The start candidates are registered every cycle:
+The start candidates are registered at every edge:
 
-* P_c = max(base, F_c), or base while F_c is not valid,
-* C_ck = the latest of P_c and every valid R_ck' of a lower class k' < k,
-* D_ck = max(C_ck, R_ck) and E_ck = max(C_ck, Q_ck).
+* C_ck = the latest of F_c and every valid R_ck' of a lower class k' < k,
+* D_ck = max(C_ck, R_ck) and E_ck = max(C_ck, Q_ck), from the C_ck of the
+  edge before.
+
+L_ck, M_ck and both valid bits are registered at the same edge as D_ck and
+E_ck, from the same entries, and the start selection uses only these copies.
+A length is therefore never compared with an entry that a grant has replaced
+since D_ck or E_ck was formed.
 
 C_ck is a safe start for a request in class k because every lower class entry
 has L_ck' < L. D_ck is safe when L_ck <= L, and E_ck when M_ck <= L, because a
 run of L free quanta is also a run of at least L_ck or M_ck. For a request of
 length L in class k, the start on channel c is
 
-* S_c = D_ck if R_ck is valid and L_ck <= L,
-* else S_c = E_ck if Q_ck is valid and M_ck <= L,
+* S_c = D_ck if the copy of R_ck's valid bit is set and L_ck <= L,
+* else S_c = E_ck if the copy of Q_ck's valid bit is set and M_ck <= L,
 * else S_c = C_ck.
 
 S_0 and S_1 are registered from the queue head register, so the length
@@ -487,19 +519,84 @@ mode:
   the lanes evaluate the OR of the two maps. A bonded fit at p is a free run of
   L quanta on each channel, so p is at or after both S_0 and S_1.
 
-The either and bonded starts take two more edges, for the word difference of
-S_0 and S_1 and its magnitude. A single-channel search that starts in the
-cycle after its request reached the head register therefore uses C_ck. An
-either or bonded search whose request has waited less than three edges there
-uses P_0 and P_1 in place of S_0 and S_1, which the first-free pointers give
-in time. This is the case of an idle scheduler. Under full load searches start
-four cycles apart, every
-request waits at least three edges, and the starts of a search reflect every
-grant but the last one (the last two for either and bonded), which its first
-window absorbs.
+Timing of the start
+~~~~~~~~~~~~~~~~~~~
 
-A valid bit is cleared by a core reset and when its pointer is at or before
-``now`` (pointer - now <= 0). A pointer is then never so old that a signed
+The head register takes a request at edge h (edge 8 in the pipeline table of
+an idle scheduler) and is released at the first read of its search, where
+the next request is loaded. The start path registers the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Register
+     - Registered at
+     - From
+   * - F_c and the resume entries
+     - the edge after a search's winner (13 + k)
+     - the grant
+   * - C_ck
+     - every edge
+     - F_c and the lower classes' entries after the edge before
+   * - D_ck, E_ck and the copies of L_ck, M_ck and the valid bits
+     - every edge
+     - C_ck and the class's own entries after the edge before
+   * - S_0 and S_1
+     - h + 1, then every edge while the request waits
+     - the copies of its class, with the head request's L
+   * - max(S_0, S_1) and the word difference of S_0 and S_1
+     - h + 2 and later
+     - S_0 and S_1 of the same request
+   * - either start word and each channel's word gap
+     - h + 3 and later
+     - that difference and its magnitude
+   * - max(F_0, F_1) and the word difference of F_0 and F_1
+     - every edge
+     - F_0 and F_1
+   * - either start word and word gaps from F_0 and F_1
+     - every edge
+     - the difference of F_0 and F_1
+
+The first read takes its start from the registers below, by the edge at which
+it happens. From h + 4 on, each register named holds the head request's own
+values, because its S_c were registered at h + 1 and again at every edge
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - First read at
+     - Single channel
+     - Either
+     - Bonded
+   * - h + 1
+     - C_ck
+     - F_0 and F_1
+     - max(F_0, F_1)
+   * - h + 2 or h + 3
+     - S_c
+     - F_0 and F_1
+     - max(F_0, F_1)
+   * - h + 4 or later
+     - S_c
+     - S_0 and S_1
+     - max(S_0, S_1)
+
+A request to an idle scheduler takes the first row. Its start is F_c or a
+lower class's entry, never its own class's entries, so it sweeps whatever
+lies booked between that start and its fit, and its latency is 13 cycles plus
+one for each window past the first. Under load each request is loaded at the
+previous search's first read (edge r) and read at r + 4, after waiting three
+edges, and takes the last row. The search read at r updates the pointers at
+r + 4. A single-channel start therefore reflects every grant but that one,
+which the first read sees as the forwarded pending span. Either and bonded
+starts also miss the grant of the search read at r - 4, so the first window
+must hold both spans (see `Search interval`_).
+
+A valid bit is cleared by a core reset and when its entry is at or before
+``now`` (entry - now <= 0). A pointer is then never so old that a signed
 difference with ``now`` could wrap.
 
 Raising LEAD keeps every invariant. Lowering it does not, because the pointers
@@ -555,7 +652,8 @@ windows, one each cycle. The read of window k is at edge 9 + k, and a fit found
 there is registered as the winner at edge 12 + k, the write data at 13 + k and
 the write at 14 + k. The next search reads its window 0 at edge 13 + k. In its
 rotation stage it ORs the previous search's pending write data into every word
-that has the same bank and row. A read never falls on a write edge, so the next
+that has the same channel, bank and row. A bonded span is pending on both
+channels and is ORed into the words of each. A read never falls on a write edge, so the next
 search skips the previous search's write edge and reads its window 1 at the
 following edge. Only the previous span can be pending at a search's first
 read, and every later read comes after that span's write.
@@ -574,18 +672,36 @@ forwarded, before the start and horizon masks, so that masked quanta are not
 written as granted. A bonded span is written on both channels, each merged
 into that channel's own old words, never into the OR of the two.
 
-After a write on channel c:
+The pointers are updated at the edge after the winner, for each channel c
+that the grant takes:
 
-* If p is at or before P_c as used by that search, F_c = p + L and becomes
-  valid. This holds because [base, P_c) had no free quantum and [p, p + L) is
-  now granted. A bonded grant that starts after P_c on a channel leaves that
-  channel's F_c behind the gap, and the resume entries let later requests of
-  every mode start beyond it.
+* If p is at or before F_c or at or before base, both as they stand at that
+  edge, F_c = p + L. Every quantum of [base, p + L) then lies in [base, F_c),
+  which had none free, or in the new span. F_c at that edge reflects every
+  earlier grant, so a grant that lands exactly at the end of the previous one
+  moves it even when the search started from a value that missed that grant.
+  The compare with base covers the edge at which F_c still trails a base that
+  has just moved. The two compares are made in parallel, not against their
+  maximum, to keep one subtraction on the path. A span that lies wholly behind
+  a base that jumped during the search can leave F_c behind base, and F_c then
+  takes base at the next edge.
+* A grant after F_c leaves it in place. A bonded grant that starts after F_c
+  on a channel leaves that channel's F_c behind the gap, and the resume
+  entries let later requests of every mode start beyond it.
 * For a single-channel or either request, the latest entry of class(L) on the
   winning channel becomes (p + L, L) and valid. The shortest entry of that
-  class becomes (p + L, L) too when it is not valid or when L <= M_ck. Both
-  hold because the search's start was safe for L and it found no run of L
-  between its start and p. A bonded request updates no entry.
+  class becomes (p + L, L) too when it is not valid or when L <= M_ck. A free
+  run of L or more cannot start before S, because the start was safe for L,
+  nor between S and p, because p is the earliest fit, nor in the new span. A
+  bonded request updates no entry.
+* A search without a fit updates nothing, so every later request of its class
+  sweeps to the horizon again.
+
+F_c moves only on a grant at or before it. When base passes a free gap that
+F_c pointed into, F_c takes base, which can lie inside a booked span. Later
+grants then land after that span, and F_c stays with base until the span
+expires. Requests that start at F_c, an idle request of a class with no
+lower-class entry among them, sweep that span.
 
 The shortest entry is needed because lengths within a class differ. A 10G
 grant of 14 TQ and a 25G grant of 47 TQ are both in class 0, and once the
@@ -600,8 +716,11 @@ Whenever clr < w_now - 1, the timeline zeroes ring words behind ``now`` on both
 channels. When the eight words clr + 1 to clr + 8 all lie behind ``now``, it
 zeroes all eight at one edge, one in each bank, and advances clr by eight.
 Otherwise it zeroes the single word clr + 1 and advances clr by one. The words
-that clearing writes lie behind ``now`` and every span lies at or after base,
-so clearing and write-back never touch one word. After a core reset the 16
+that clearing writes lie wholly behind the word of ``now``, and every span lies
+at or after the base of its search's first read. Clearing and write-back
+therefore never touch one word while ``mpcp_time`` advances by at most LEAD
+from a search's first read to its write, which every LEAD that meets the rule
+in `Start of a search`_ ensures. After a core reset the 16
 banks are cleared in parallel, one row each cycle for 128 cycles, and then
 clr = w_now - 1.
 
@@ -612,8 +731,11 @@ search reads the window one cycle later. Clearing never takes two edges in a
 row while a search runs, so under full load it gets at least one edge in four.
 With eight words at an edge, that keeps pace while ``mpcp_time`` advances by up
 to 64 TQ (one word) each cycle, and clr then trails ``now`` by at most about 16
-words, which pulls the horizon in by as much. Faster jumps are safe, but give
-no-fit results until clearing catches up.
+words, which pulls the horizon in by as much. Faster steps give no-fit results
+until clearing catches up. A step of more than LEAD while a search is in
+flight or a grant waits in the FIFO gives a grant whose start has passed, and
+its span can land in ring words that clearing has passed, where it shows as
+booked quanta one map period later. The core does not detect this.
 
 Map reads
 ---------
