@@ -2,8 +2,9 @@
 Zastrugi-DBA design review
 ==========================
 
-The plan of Zastrugi-DBA was reviewed twice by readers who had only the
-requirements and the plan, and who worked concrete cases through it. Every
+The plan of Zastrugi-DBA was reviewed three times by readers who had only the
+requirements and the plan, and who worked concrete cases through it. The third
+review covered the start of a search after the resume entries changed. Every
 fault they could show is listed below with its fix and the test or run that
 covers it. Bench runs are named by their plusarg (``+test=NAME``). The
 Zastrugi-DBA design specification carries every fix.
@@ -250,3 +251,107 @@ testbench against the whole RTL.
      - None yet. Offsets for every port register, or port registers kept in
        one group, would settle it.
      - open (sign-off clocks check)
+
+Review of the search start
+==========================
+
+The cases assume N = 6, an empty map and base = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Sixteen back-to-back 50 TQ requests on channel 0 were taken to leave
+       F_0 at 50, because F_c moved only on a grant at the start its search
+       had used. A 28 TQ bonded request then started at 50 and fit in window
+       2, and every later round fell further behind.
+     - serious
+     - The RTL already compares p with F_c as it stands at the update edge, so
+       F_0 follows the sixteen grants to 800 and the bonded request fits its
+       first window. The specification had stated the older rule and now
+       states the RTL's. F_c is also advanced by a grant at or before base,
+       which it trails for one edge after a time step. Both compares run in
+       parallel, and the first_free endpoints keep +161.6 ps at SS after
+       placement. Bonded resume entries were not added, because a model of
+       the start rule with this update gave no window-1 fit in the reviewed
+       workloads.
+     - ``+test=workload`` (4.000 cycles). No run places a grant at base in
+       the edge where F_c trails it.
+   * - A request to an idle scheduler after that burst started at F_0 = 50
+       and fit in window 2, 15 cycles after its report.
+     - serious
+     - With F_0 at 800 the case fits in 13 cycles. F_c still stays at base
+       once base passes a free gap in front of a booked span, and an idle
+       request that starts at F_c then sweeps that span. The specification
+       gives the latency as 13 cycles plus one for each window past the
+       first. A merge flag that would restore F_c, and class entries on the
+       idle path, are not built.
+     - ``+test=latency`` (13 cycles). The stuck pointer is open.
+   * - Two back-to-back 200 TQ requests on one channel fit windows 0 and 1,
+       and a 448 TQ request never fit window 0, so "every request fits its
+       first window" had no bound on length.
+     - serious
+     - The specification states the condition (S mod 64) + (p - S) + L <= 64N,
+       with p - S made of the spans that the start misses and the gaps
+       between them, and limits the 4-cycle interval to requests that meet
+       it (about 160 TQ back to back at N = 6).
+     - ``+test=workload``, which reports its longest grant (47 TQ)
+   * - A grant every 4 cycles books at least twice what the channels carry,
+       so a sustained full load fills the maps after about 2,500 requests,
+       and each search without a fit then sweeps to the horizon again.
+     - serious
+     - The interval run is defined as a burst of one report from each of the
+       2,048 LLIDs into an empty map, offered faster than grants leave, with
+       ``mpcp_time`` at its real rate. It books 40,256 and 38,528 TQ and fails
+       when a channel reaches 65,472 TQ. A no-fit entry that would end repeated
+       sweeps is not built, and the specification states that a search
+       without a fit updates nothing.
+     - ``+test=workload`` (seen to fail with the limit at 1,000 TQ),
+       ``+test=sweep``
+   * - The either and bonded starts take two more edges than the single
+       start, yet were said to be used after three, and the edge at which the
+       head register is released was not given.
+     - serious
+     - The RTL uses them from the read at h + 4, after three edges of waiting,
+       when every register on the way holds the head request's own values. The
+       head register is released at the first read. The specification gives
+       the start path edge by edge and which grants each start misses.
+     - ``+test=workload``, ``+test=latency`` (every mode from an idle
+       scheduler). Reads at h + 2 and h + 3 are not aimed at by any run.
+   * - A 47 TQ request could meet the new L_00 = 45 beside a D_00 = 200 from
+       the cycle before, start at 200 and miss the fit at 48.
+     - minor
+     - None needed. The RTL registers D_ck, E_ck, the copies of L_ck and M_ck
+       and the valid bits in one block from the same entries, and the
+       selection reads only those copies, so the request sees L_00 = 50 until
+       D_00 changes too. The specification states this.
+     - ``+test=channels`` (400 back-to-back reports of every mode with exact
+       placement)
+   * - With a start several edges old and no base of its own, a grant could
+       start at now + LEAD - 1, and a step of ``mpcp_time`` larger than LEAD
+       could leave a span in words that clearing had passed.
+     - minor
+     - The base taken at the first read already masks every quantum below it.
+       The specifications state that LEAD counts from that read and must cover
+       the time until the grant is taken, and that a larger step gives a late
+       grant and a span booked one map period later. A refund of a fit behind
+       the current base at the winner is not built.
+     - ``+test=horizon`` (base mask under fast time). Steps beyond LEAD are
+       not run.
+   * - With R_00 = (20, 50) and [10, 70) free, the stated invariant held but
+       a start at 20 missed the fit at 10.
+     - minor
+     - The invariants are stated as runs that start before the entry. The
+       update rules already keep that form.
+     - No assertion checks it yet.
+   * - The forwarding rule named bank and row but not channel, so a pending
+       channel-0 span could be read as taken on channel 1.
+     - minor
+     - None needed in the RTL, which forwards per channel. The specification
+       says "the same channel, bank and row" and that a bonded span is
+       forwarded into both channels.
+     - ``+test=channels`` (either requests with the other channel full)
