@@ -24,7 +24,13 @@ export LAYOUT_SDC = $(FLOW_SDC)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/zastrugi_dba_shift.sdc
 
 # hold margins in ps
-# Every SRAM input gets 50 ps of hold slack, by a larger hold uncertainty on
-# the SRAM clock pins during repair.
+# The SRAM models hold every input for a flat 50 ps, the same at both slews, and sign-off
+# derates their typical-only view by 10%. Repair keeps 20 ps at the SRAM pins, which covers
+# that derate and the margin of every other end. The 50 ps that repair once added on top of
+# the model's own hold took 6,703 hold cells, 4.2% of the cell area.
 export HOLD_SLACK_MARGIN = 15
-export SRAM_HOLD_MARGIN = 50
+export SRAM_HOLD_MARGIN = 20
+
+# ports whose paths shift repair leaves alone, because their functional budgets leave no room
+# for the stagger (flow/port_paths.tcl)
+export SHIFT_KEPT_PORTS = rpt_* gnt_* mpcp_time*
