@@ -10,3 +10,8 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# keep the hold cells of the shift repair
+# The layout constraints align the group clocks, so setup repair here saw the shift-only hold
+# cells as idle delay and removed them: shift hold then read -667 ps on the routed layout.
+set ::env(SKIP_BUFFER_REMOVAL) 1

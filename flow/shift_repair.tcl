@@ -37,6 +37,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock cells kept: [llength $kept]"
 
+# keep the paths of ports with tight functional budgets
+source [file join [file dirname [info script]] port_paths.tcl]
+set port_nets [keep_port_paths $::env(SHIFT_KEPT_PORTS)]
+
 # repair hold at chain heads, the SE tree and the scan outputs
 # Setup in shift has nanoseconds to spare, and a setup repair here would undo the functional
 # repair on paths that the shift constraints cut.
@@ -50,5 +54,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
 foreach inst $kept {
   $inst setDoNotTouch 0
+}
+foreach net $port_nets {
+  $net setDoNotTouch 0
 }
 orfs_write_db $::env(RESULTS_DIR)/4_2_shift_repair.odb
