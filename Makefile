@@ -43,7 +43,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base
 FLOORPLAN_FILES = $(addprefix $(PROJECT_DIR)/flow/,config.mk layer_rc.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_FILES = $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl report_timing.tcl)
-CTS_FILES = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl shift_repair.tcl) \
+CTS_FILES = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl shift_repair.tcl port_paths.tcl) \
   $(PROJECT_DIR)/constraints/zastrugi_dba_shift.sdc
 GRT_FILES = $(addprefix $(PROJECT_DIR)/flow/,route.mk grt_pre.tcl grt_post.tcl)
 # The flow copies its SDC into its results folder, so it is given one line that sources the
@@ -74,7 +74,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan picture picture-route early
+.PHONY: synth floorplan place cts grt route final check-floorplan picture picture-route picture-congestion early
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -83,7 +83,7 @@ synth:
 	@python3 $(PROJECT_DIR)/scripts/cell_counts.py $(SYNTH_NETLIST) $(PLATFORM_DIR)/lef | tee $(SYNTH_DIR)/cell_counts.txt
 
 floorplan: synth
-	$(call stage,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOORPLAN_FILES) $(PROJECT_DIR)/Makefile $(PROJECT_DIR)/tools/tools.mk,\
+	$(call stage,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOORPLAN_FILES) $(PROJECT_DIR)/tools/tools.mk,\
 	  $(FLOW_RESULTS)/2_floorplan.odb,\
 	  mkdir -p $(FLOW_WORK) && echo "source $(abspath $(FLOW_SDC))" > $(FLOW_WORK)/$(DESIGN_NAME).sdc && \
 	  $(ORFS) do-yosys do-1_synth && \
@@ -119,18 +119,32 @@ route: grt
 	  $(call report,5_route.odb,5_route.sdc,5_4_timing,extraction) && \
 	  $(call write_def,5_route))
 
-# the flow as CI runs it, through detailed routing
+# the flow as CI runs it, through detailed routing and the routed ECO
 # The check fails on an unrouted net, a router violation or negative slack, and lists
 # what sign-off still has pending.
 .PHONY: ci-flow
-ci-flow: route
-	python3 $(PROJECT_DIR)/scripts/check_route.py --summary $(FLOW_REPORTS)/5_route_summary.txt \
-	  --drc $(FLOW_REPORTS)/5_route_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
+ci-flow: eco
+	python3 $(PROJECT_DIR)/scripts/check_route.py --summary $(FLOW_REPORTS)/5_5_eco_summary.txt \
+	  --drc $(FLOW_REPORTS)/5_5_eco_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
 
-# fill, final database and GDS
-final: route
-	$(call stage,final,$(STAMPS)/route,$(FLOW_RESULTS)/6_final.gds,\
-	  $(ORFS) do-finish && $(ORFS) do-gds)
+# routed ECO: a hold round in the shift constraints, then a round in the layout constraints
+# for hold, slew, load and setup, each routed again where it changed the layout
+ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl)
+eco_round = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
+  ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3)
+.PHONY: eco
+eco: route
+	$(call stage,eco,$(STAMPS)/route $(ECO_FILES),$(FLOW_RESULTS)/5_5_eco.odb,\
+	  $(call eco_round,shift,5_route,5_4_eco_shift) && \
+	  $(call eco_round,layout,5_4_eco_shift,5_5_eco) && \
+	  $(call report,5_5_eco.odb,5_5_eco.sdc,5_6_timing,extraction))
+
+# final database and GDS from the ECO's database
+final: eco
+	$(call stage,final,$(STAMPS)/eco,$(FLOW_RESULTS)/6_final.gds,\
+	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS) do-6_final.sdc do-6_report elapsed && $(ORFS) do-gds)
 
 # clock arrivals of the final layout at every corner, in func and in shift (stagger on)
 .PHONY: clock-corners
@@ -141,6 +155,12 @@ clock-corners: final
 	done; done
 	awk 'NR == 1 || FNR > 1' $(foreach corner,WC TC BC,$(foreach mode,func shift,$(FLOW_REPORTS)/clock_$(mode)_$(corner).rpt)) \
 	  | tee $(FLOW_REPORTS)/clock_corners.rpt
+
+# hold cells of the final layout by the class of path that asked for them
+.PHONY: hold-classes
+hold-classes: final
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
+	  HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc
 
 # checks, picture and early sign-off of the placed layout
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -163,6 +183,11 @@ picture-route: final
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(ROUTED_PICTURE) \
 	  PICTURE_WIDTH=1200 openroad -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/layout_picture.tcl
 
+CONGESTION_PICTURE = $(PROJECT_DIR)/runs/$(DESIGN_NAME)_congestion.png
+picture-congestion: grt
+	python3 $(PROJECT_DIR)/scripts/congestion_map.py --congestion $(FLOW_REPORTS)/congestion.rpt \
+	  --def $(PLACED_DEF) --lef-dir $(PLATFORM_DIR)/lef -o $(CONGESTION_PICTURE)
+
 early: place
 	$(call stage,early,$(STAMPS)/place $(CONSTRAINTS) $(SIGNOFF_FILES),$(BUILD)/signoff/$(DESIGN_NAME)-func.early,\
 	  cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --early $(PLACED_DEF))
@@ -179,8 +204,8 @@ bumps: place
 check-layout: final
 	python3 $(PROJECT_DIR)/scripts/check_layout.py --self-test
 	python3 $(PROJECT_DIR)/scripts/check_layout.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --outline $(FLOW_WORK)/outline.mk --clock-report $(FLOW_REPORTS)/5_route_clock.rpt \
-	  --chains $(FLOW_WORK)/scan_chains.json --summary $(FLOW_REPORTS)/5_route_summary.txt \
+	  --outline $(FLOW_WORK)/outline.mk --clock-report $(FLOW_REPORTS)/5_5_eco_clock.rpt \
+	  --chains $(FLOW_WORK)/scan_chains.json --summary $(FLOW_REPORTS)/5_5_eco_summary.txt \
 	  --pending $(PROJECT_DIR)/signoff/pending
 
 # continuous integration: testbench, mutants and coverage, reset check, the flow through

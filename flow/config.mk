@@ -74,4 +74,4 @@ export SCAN_HANDOFF = $(WORK_HOME)/scan_chains.json
 
 
 # later stages, whose settings change only their own stages
-include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco.mk

@@ -1,0 +1,144 @@
+# Routed ECO, one round for one set of constraints
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# load the routed layout with this round's constraints against the built tree
+# OpenSTA adds a second SDC to the first, so each set of constraints gets a round of its own.
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+set wrapper [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc w]
+puts $wrapper "source [dict get [dict create shift $::env(SHIFT_SDC) layout $::env(LAYOUT_SDC)] $mode]"
+close $wrapper
+load_design $::env(ECO_INPUT).odb $::env(ECO_OUTPUT).sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+if {$mode eq "layout"} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
+}
+
+# Each mode's hold repair keeps this margin, above the flow's own, because sign-off's
+# extraction read hold up to 8 ps below the flow's at the ports and chain heads.
+set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_MARGIN)}]
+
+proc report_modes {label} {
+  foreach corner {slow fast} {
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# record every net's pins and their cells' places
+# A net whose record changes gets its wires removed and is routed again.
+proc net_records {block} {
+  set records [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set records [$net getName] [lsort $pins]
+  }
+  return $records
+}
+
+# keep the clock network and the kit cells behind wrappers
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  if {[string match clk* $name] || [string match u_clock_reset* $name] || [string match ICG* $master]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+puts "clock cells kept: [llength $kept]"
+
+# in shift, keep the paths of ports with tight functional budgets
+set port_nets {}
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] port_paths.tcl]
+  set port_nets [keep_port_paths $::env(SHIFT_KEPT_PORTS)]
+}
+
+# read the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_modes "$mode before the round"
+set before [net_records $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# take out the fill and open incremental routing
+remove_fillers
+global_route -start_incremental
+
+# repair hold, and in the layout constraints slew, load and setup
+# The layout constraints time func and, with the group clocks aligned, capture. Shift is a
+# round of its own because its staggered clocks open other hold paths.
+if {$mode eq "layout"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+repair_timing -hold -hold_margin $margin -skip_size_down
+if {$mode eq "layout" && [worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -skip_buffer_removal -skip_pin_swap
+}
+report_modes "$mode after repair"
+
+# place the new and resized cells, the rest held where they are
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    incr held
+  }
+}
+puts "cells held in place: $held"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# route again what changed
+set after [net_records $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "nets routed again: $changed"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# fill, supplies and the result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_modes "$mode after the round"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
