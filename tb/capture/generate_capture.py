@@ -157,10 +157,14 @@ def make_pattern(index, flops, rng, previous, lanes):
     for bank in range(8):
         pattern[(f"{STORE}.direct_read", bank)] = int(bank == index % 8)
 
-    # Set each mask flag rarely, so most words reach the lane registers unmasked.
+    # Set each mask flag now and then, so many words still reach the lane registers unmasked.
     for name in MASK_FLAGS:
         for flag in range(lanes * 4):
             pattern[(f"{TIMELINE}.{name}", flag)] = int(rng.random() < MASK_FLAG_CHANCE)
+
+    # Clear the pending span hits, because a hit ORs the write data in again and hides the bypass bit.
+    for channel_bank in range(16):
+        pattern[(f"{TIMELINE}.forward_hit", channel_bank)] = 0
 
     # rotate by a different first bank each time
     for bit in range(3):
