@@ -167,7 +167,7 @@ early: place
 
 # the project's own simulations and the equivalence proof
 include $(PROJECT_DIR)/tools/sim.mk
-include $(PROJECT_DIR)/tools/shift_sim.mk $(PROJECT_DIR)/tools/eqcheck.mk
+include $(PROJECT_DIR)/tools/shift_sim.mk $(PROJECT_DIR)/tools/capture_sim.mk $(PROJECT_DIR)/tools/eqcheck.mk
 
 # feed points of the IR analysis, which sign-off reads from a committed file
 .PHONY: bumps
