@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "shift"))
-from generate_probes import PIN, SetupError, read_netlist  # noqa: E402
+from generate_probes import SetupError, read_netlist  # noqa: E402
 
 BUS = re.compile(r"\.(\w+)\(\{(.*?)\}\)", re.S)
 NET = re.compile(r"\\\S+\s|[^,\s]+")
