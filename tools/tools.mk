@@ -11,4 +11,5 @@ SYNTH_CMD = gatesyn $(PROJECT_DIR)/tools/synth.tcl
 # simulations and the equivalence proof
 include $(PROJECT_DIR)/tools/sim.mk
 include $(PROJECT_DIR)/tools/shift_sim.mk
+include $(PROJECT_DIR)/tools/capture_sim.mk
 include $(PROJECT_DIR)/tools/eqcheck.mk
