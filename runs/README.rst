@@ -102,6 +102,15 @@ the fix.
      - n/a
      - 13,655
      - `bonded-full-load.rst`_
+   * - 01a7583, floorplan regions of the current netlist
+     - placed, after repair
+     - +41.8
+     - 0
+     - +14.6 / +3.8
+     - n/a
+     - n/a
+     - 13,849
+     - `floorplan-regions.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -113,3 +122,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _timeline-rows.rst: timeline-rows.rst
 .. _first-full-pass.rst: first-full-pass.rst
 .. _bonded-full-load.rst: bonded-full-load.rst
+.. _floorplan-regions.rst: floorplan-regions.rst
