@@ -768,28 +768,48 @@ Scan and clock structure
 
 Every functional flop is a scan flop (SDFH, which has only an inverted output,
 so a chain inverts at every stage). The 16 chains have equal lengths within one
-flop and form four groups of four. Group g is the g-th quarter of the strip by
-x, counted from the west. The chains are stitched by location inside their
-group after the first global placement, and no chain crosses a group. The
-fabric domain's flops lie in group 0 and join chain 0 through a lockup latch.
+flop and form four groups of four. After the first global placement the scan
+flops are split at their x quantiles into four groups of equal size, group 0
+in the west, and the fabric domain's flops count for group 0. Group 0 then
+spans the west band and the LLID store with the intake band above it. The
+chains are stitched by location inside their group, and no chain crosses a
+group. The fabric domain's flops form the head of chain 0 and join its core
+flops through a lockup latch that is open while the fabric clock is low.
 The SRAMs are not scanned, and neither are the two retiming flops of the clock
 control.
 
-Each group has one core clock root, placed at the centre of its quarter, and
-group 0 also has the fabric clock root. ``core_clk`` and ``scan_clk`` run as two
-balanced trunks along the spine of the strip from the west pins to the roots. A
-root selects ``core_clk`` when ``scan_mode`` is 0 and the group's test clock
-when it is 1. The test clock of group g is ``scan_clk`` delayed by g x 250 ps
-(typical, within 20%) while the stagger select is 1, and undelayed while it is
-0. The delay lines are chains of HB4xp67 cells. Group 3's shift edge therefore
-comes 750 ps (typical) after group 0's, which spreads the shift current over
-four instants.
+Each group has one core clock root, and group 0 also has the fabric clock root.
+Each core root is placed at the mean position of its group's flops, where its
+tree starts. A position that falls on an SRAM or its halo moves up or down out
+of it, or else sideways. A root selects ``core_clk`` when ``scan_mode`` is 0
+and the group's test clock when it is 1. The root muxes take the LVT flavour.
+The test clock of group g is ``scan_clk`` delayed by g x 250 ps (typical,
+within 20%) while the stagger select is 1, and undelayed while it is 0. The
+delay line of group g is 4g HB4xp67 cells. Group 3's shift edge therefore comes
+750 ps (typical) after group 0's, which spreads the shift current over four
+instants.
 
-``scan_en`` is retimed by a non-scan flop on the falling edge of group 3's test
-clock, and a second such flop gives the stagger select. Both sample
-``scan_en``, so both are 1 through shift and 0 through capture, and they change
-only while every copy of ``scan_clk`` is low. The SE pin of every flop and clock
-gate gets the retimed enable ANDed with ``scan_mode``, which is 0 in func.
+The trunks from the west pins to the four roots are built by hand before the
+tree. ``core_clk`` has one trunk. Its first buffer stands beside the pin, and a
+buffer at the trunk fork drives a buffer at the west fork, which feeds roots 0
+and 1, and, through relay buffers, a buffer at the east fork, which feeds roots
+2 and 3. Each fork lies at equal wire length to both roots of its pair. The
+trees of groups 0 and 1 come out about 35 ps later than those of groups 2 and
+3, so the trunk fork gives the west side 70 um less wire than the east, and the
+east side has one relay buffer. ``scan_clk`` runs as one chain of buffers for
+each group through the same points, with the stagger delay lines beside the
+pins, so each group's test clock travels the same way as its core clock. The
+trunk buffers are BUFx16f LVT cells, kept from later steps, and the trunk wires
+run on M6 and M7 at twice the width and spacing of those layers. The tree
+builder then builds only the trees below the roots.
+
+``scan_en`` is retimed by a non-scan flop on the falling edge of ``scan_clk``
+behind group 3's delay line, which is the latest copy whatever the stagger
+select. A second such flop samples ``scan_en`` ANDed with ``scan_mode`` and
+gives the stagger select. Both are 1 through shift and 0 through capture, and
+they change only while every copy of ``scan_clk`` is low. The SE pin of every
+flop and clock gate gets the retimed enable ANDed with ``scan_mode``, which is
+0 in func.
 
 Timing in the test modes is arranged as follows:
 
@@ -822,12 +842,17 @@ unobserved in capture. ``scan_out`` is each chain's tail ANDed with
 ``scan_mode``, so it is constant in func.
 
 Every register group with a natural enable (stage valid, configuration write,
-lane registers) is clock gated through ``zdba_icg``. Clock tree targets at SS
-are a skew of at most 30 ps within each group (about one gate level of the
-cycle), the four core roots within 10 ps of each other in func, and an insertion
-delay of at most 350 ps. The SRAM clock pins hang on the register tree, and
-every SRAM input is driven from a flop with at least 50 ps of hold margin at
-the pin.
+lane registers) is clock gated through ``zdba_icg``. The tree builder takes each
+register clock gate as one of its sinks, so before the tree a gate whose
+registers spread over more than 40 um is copied once for each part of them,
+each gate is placed at the middle of its part, and a gate with more than 12
+loads is sized up. Clock tree targets at SS are a skew of at most 30 ps within
+each group (about one gate level of the cycle), the four core roots within
+10 ps of each other in func, and an insertion delay of at most 350 ps. Each
+SRAM clock pin has a clock gate of its own, an ICGx4 placed beside the pin just
+outside the halo, whose clock pin is a leaf of the register tree. Every SRAM
+input is driven from a flop, and hold repair keeps 20 ps of margin at the SRAM
+pins, which covers the 10% derate of the model's 50 ps hold.
 
 Floorplan
 =========
