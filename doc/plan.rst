@@ -878,40 +878,62 @@ GATE generator to the south, with the data flow from west to east.
      - 46,474
 
 A 4:1 outline of that area has a height of sqrt(46,474 / 4) = 108 um and a
-width of 431 um, so the core is taken as 430 x 108 um. The outline is fixed at
-RTL freeze from the frozen netlist's area, and the region widths are derived
-again from the first synthesis. The cell area is an estimate before synthesis.
+width of 431 um, so the core was first taken as 430 x 108 um. The cell area
+was an estimate before synthesis. At RTL freeze the outline was fixed from the
+frozen netlist's area at 62% starting utilization, which gave a core of
+440.208 x 108.000 um. The die adds 2.16 um on every side, the smallest height
+that is a whole number of rows and of M4 pitches, so it measures 444.528 x
+112.320 um. Later RTL changes keep that outline.
+
+The floorplan script derives the region widths from the synthesized area of
+each unit. The LLID store takes its eight SRAMs and three pin channels, the west
+band takes at least two 6 um halos and a 10 um band, and the rest of the width
+is shared out at one cell density after the halos and the timeline SRAMs. The
+table gives the widths planned before synthesis and those of the current
+netlist, from the run record Floorplan regions of the current netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 16 10 10 64
 
    * - Region (west to east)
-     - Width
+     - Planned
+     - Current
      - Contents
    * - West band
      - 30 um
-     - AHB slave, crossing, reset synchronizers, clock entry and trunks
+     - 22.0 um
+     - AHB slave, crossing, reset synchronizers, clock entry
    * - LLID store
      - 190 um
-     - 8 x 256x128 SRAM flush with the south edge, intake and credit logic in
-       the band above them
+     - 169.8 um
+     - 8 x 256x128 SRAM flush with the south edge, the intake fenced into the
+       band above them
    * - Sizer band
      - 45 um
-     - sizer, request queue, search control
+     - 26.6 um
+     - sizer and request queue, fenced into a strip beside the LLID store.
+       The band is also sized for the register block, which has no fence.
    * - Timeline
      - 165 um
-     - 16 x 128x64 SRAM in two rows of eight, lanes, rotators, write-back,
-       combine and grant output in the band between the rows
+     - 221.9 um
+     - 16 x 128x64 SRAM in two rows of eight, and between the rows the search
+       control, lanes, rotators, write-back, combine and grant output
 
 The LLID SRAMs have all signal pins on their west edge in M4. They stand in
 back-to-back pairs (banks 0 and 1, 2 and 3, 4 and 5, 6 and 7), with the west
 SRAM of a pair unmirrored so its pins face west and the east one mirrored so its
-pins face east. Between pairs lie pin channels of about 12 um for routing only.
-The width is 8 x 16.72 = 134 um of macros, 3 x 12 = 36 um of channels and about
-10 um at each end where the outer pins face the neighbouring bands. Their height
-of 84 um leaves a band of 19 um above them, after a 5 um halo, for the intake,
-under the report pins.
+pins face east, and 0.1 um between the two. Between pairs lie pin channels of
+12 um, which placement blockages keep free for routing. The store is
+8 x 16.72 um of macros and 3 x 12 um of channels, about 170 um, and its outer
+pins face the halos of the west band and the sizer band. The SRAMs' height of
+84 um leaves a band of 19 um above them after a 5 um halo. The intake is
+fenced into that band, under the report pins, apart from the SRAM wrappers'
+cells, which stay free to sit at the SRAM pins. Left free, the register block
+took the band and pushed the intake into the west band, so that every wire from
+the intake to its SRAM channels and to the sizer crossed the SRAM pairs on M6
+and overflowed there in global routing. The fence is inclusive, because an
+exclusive one pushed the repair buffers out to its two ends.
 
 The timeline SRAMs stand in two rows of eight. Channel 0 lies along the north
 edge and channel 1 along the south edge, and channel-0 bank b stands directly
@@ -920,7 +942,12 @@ above channel-1 bank b. Each row holds four back-to-back pairs (banks 0 and 1,
 pair's pins face outwards into a pin channel of about 19 um. The two end gaps,
 where bank 0 faces the sizer band and bank 7 the east edge, are about 11 um wide.
 The band between the rows, about 55 um high after the halos, holds the lanes,
-the rotators, the write-back logic, the combine and ``zdba_grant_out``. The rows
+the rotators, the write-back logic, the combine and ``zdba_grant_out``. The
+grant output is fenced into a strip along the foot of that band, over its pins,
+and the sizer into a strip of the sizer band beside the LLID store, each sized
+for a cell density of 0.5 to leave room for repair. Left free, the placer took
+the sizer into the west band and the grant output with it, 400 um from its
+pins. The rows
 block M2 to M4 over 43 um of the height at any x, and over none of it at the pin
 channel between banks 3 and 4, where the rotation carries half of the words from
 one half of the banks to the other.
@@ -943,23 +970,25 @@ it, with halos of at least 5 um and soft blockages in channels narrower than
      - Pins
      - Count
    * - North
-     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[127:0]``, ``mpcp_time[31:0]``,
-       over the intake
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[127:0]`` over the intake, and
+       ``mpcp_time[31:0]`` over the sizer band
      - 162
    * - South
      - ``gnt_valid``, ``gnt_ready``, ``gnt_data[127:0]``, under the grant output
      - 130
    * - West
-     - AHB-Lite (90), clocks, resets, ``scan_mode``, ``scan_en``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - from the south, ``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and
+       ``scan_out[15:0]`` in the lowest 30% of the edge, the clocks and resets
+       up to 55%, and AHB-Lite (90) above them
      - 129
    * - East
      - none
      - 0
 
-The north pins need about 1.2 um each over the 190 um of the intake and the
-west pins about 0.8 um each over 108 um, both many times the M5 and M4 track
-pitch of 0.048 um. Signals use M1 to M7.
+The report pins get about 1.3 um each over the 170 um of the LLID store, and
+the west pins 0.56 um (AHB-Lite) to 1.0 um (scan) each, all many times the M5
+and M4 track pitch of 0.048 um. North and south pins are on M5 and west pins on
+M4. Signals use M1 to M7.
 
 Power grid and IR drop
 ======================
