@@ -993,13 +993,25 @@ M4. Signals use M1 to M7.
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 rails, M5 vertical straps (also over every SRAM, whose
-supplies are horizontal M4 stripes), M6 horizontal straps, sparse M7 straps
-that leave most M7 tracks to signals, and wide M8 and M9 meshes. VDD and VSS
-bumps each lie on a 50 um pitch, offset from each other by 25 um, so about 8 by
-2 bumps of each rail fall on the block. The IR analysis feeds the grid at M9
-points under each bump's pad. M8 and M9 are given resistance values from the
-extraction rules, because the platform gives them none.
+The grid has M1 and M2 rails, M5 vertical straps on a 2.7 um pitch, M6
+horizontal straps on a 5.4 um pitch, M7 vertical strap pairs under every M9
+pair, and M8 and M9 meshes of 2.0 um straps on a 10 um pitch. The M5 pitch is
+half the platform's, because the drop gathers between the rails and M6. Over
+every SRAM, M5 straps of a grid of their own cross the macro's horizontal M4
+supply stripes. The SRAMs draw their current through the M6 and M7 crossings
+over them. With M6 every 10.8 um the timeline SRAMs sat 3.4% low, and with one
+M7 pair in 20 um 5.5% low, which set the M6 pitch and the M7 pairs. The M7
+pairs, 0.544 um wide, leave about 89% of M7 to signals. No signal routes above
+M7, so M8 and M9 take the widest straps that the layers allow.
+
+VDD and VSS bumps each lie on a 50 um pitch, offset from each other by 25 um in
+x and y, in an array centred on the die with every 16 um pad inside it, so 9 by
+2 bumps of each rail fall on the block. The M7, M8 and M9 straps repeat every
+10 um in the phase of the bumps, with each VDD strap 5 um from a VSS strap, so
+every bump lies on M8 and M9 straps of its own net. The IR analysis feeds the
+grid at M9 points 2 um apart under each bump's pad. M8 and M9 are given
+resistance values from the extraction rules, because the platform gives them
+none.
 
 The requirement allows 3% static drop per rail at 1.25 times peak power. Static
 drop scales with current, so at the measured power the bar is 3 / 1.25 = 2.4%.
