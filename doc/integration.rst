@@ -214,9 +214,9 @@ The cut in shift has a written reason in the constraints. While SE is 1 the
 scan flops take SI and the clock gates are held open, but the kit's scan flop
 keeps an unconditional check on D, which would ask for hold delay across the
 staggered groups. The gate-level shift simulation asserts that SE is high at
-every shift edge. The constraint files source the port budget helper of the
-sign-off tools, so the tool that reads them needs it too (see the hand-off
-guide, section Constraints).
+every shift edge. The constraint files source the port budget procedures of
+the sign-off installation, so the tool that reads them needs that file too
+(see the hand-off guide, section Constraints).
 
 Resets
 ======
