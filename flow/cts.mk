@@ -7,7 +7,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers cut the insertion delay of the tree at SS by about a quarter.
-export CTS_ARGS = -max_skew 30 -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree builder keeps back 38 ps of its skew limit for what legalizing and routing add
+# (CTS-0911). With a limit of 30 ps nothing was left, so it stopped balancing and group 0
+# came out with 120 to 190 ps of skew. A limit of 50 ps leaves it 12 ps to balance in.
+export CTS_ARGS = -max_skew 50 -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # trunks from the west pins to the group roots (cts_pre.tcl)
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
