@@ -186,7 +186,8 @@ for {set group 0} {$group < $group_count} {incr group} {
 # Groups hold equal numbers of flops, so group 0 spans the west band, the LLID store and the
 # intake band over it. The middle of its x range lay on the store, and the root, moved to the
 # west band, left the intake band's flops 120 ps later than the west band's. A centre that
-# falls on an SRAM or its halo moves up or down out of it, or else sideways.
+# falls on an SRAM or its halo moves up or down out of it, or else sideways. The roots are
+# fixed there, since legalizing and repair had moved group 0's root back to the west band.
 set halo [expr {round(5.5 * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
@@ -221,7 +222,7 @@ for {set group 0} {$group < $group_count} {incr group} {
   set y [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members] * $dbu)}]
   lassign [free_point $x $y $blocked $core] x y
   $root_cell setLocation $x $y
-  $root_cell setPlacementStatus PLACED
+  $root_cell setPlacementStatus FIRM
   puts [format "  core root %d at %.2f %.2f um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
