@@ -95,10 +95,11 @@ if {$mode eq "layout" && [worst_slack -max -corner slow] < 0} {
 report_modes "$mode after repair"
 
 # place the new and resized cells, the rest held where they are
+# Cells of the fenced units stay free, so that a resized cell finds room inside its fence.
 set held 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     incr held
   }
