@@ -69,6 +69,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Stagger delay lines at their typical delay, so simulation sees the group clocks apart in shift
+[sim]
+models = ["tb/models/HB4xp67_ASAP7_75t_R.sv"]
+
 # Resets
 [[crossing]]
 scheme = "reset"
