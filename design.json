@@ -74,6 +74,7 @@
       "+test=horizon",
       "+test=resets",
       "+test=shift",
+      "+test=scan",
       "+test=credits",
       "+test=random"
     ]

@@ -1974,6 +1974,346 @@ package zdba_bench;
     endtask
 
     // ------------------------------------------------------------------
+    // scan: the test modes as seen at the ports
+
+    // group test clock step, typical, and the tolerance on it
+    localparam real STAGGER_NS = 0.25;
+    localparam real STAGGER_TOLERANCE = 0.2;
+
+    // longer than every chain, so the checkerboard reaches each scan_out
+    localparam int FLUSH_CYCLES = 1088;
+    localparam int FLUSH_CHECKED = 64;
+
+    // AHB transfer on scan_clk, which clocks the slave and the core in the test modes
+    task scan_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic error);
+      logic ready;
+      int waits;
+      rdata = '0;
+      error = 1;
+      @(posedge pins.scan_clk);
+      #0.5;
+      pins.ahb_hsel = 1;
+      pins.ahb_haddr = address;
+      pins.ahb_htrans = 2'b10;
+      pins.ahb_hwrite = write;
+      pins.ahb_hsize = 3'd2;
+
+      // address phase
+      waits = 0;
+      do begin
+        ready = pins.ahb_hreadyout;
+        @(posedge pins.scan_clk);
+        #0.5;
+        waits++;
+      end while (ready !== 1'b1 && waits < AHB_WAIT_LIMIT);
+      ahb_idle();
+      pins.ahb_hwdata = wdata;
+
+      // data phase
+      waits = 0;
+      do begin
+        ready = pins.ahb_hreadyout;
+        error = pins.ahb_hresp;
+        rdata = pins.ahb_hrdata;
+        @(posedge pins.scan_clk);
+        #0.5;
+        waits++;
+      end while (ready !== 1'b1 && waits < AHB_WAIT_LIMIT);
+      if (ready !== 1'b1) begin
+        fail($sformatf("AHB transfer at %04h on scan_clk never completed", address));
+        error = 1;
+      end
+    endtask
+
+    task scan_read(input logic [15:0] address, output logic [31:0] data);
+      logic error;
+      scan_access(0, address, 32'd0, data, error);
+      if (error !== 1'b0) fail($sformatf("read of %04h in scan_mode answered ERROR", address));
+      if ($isunknown(data)) fail($sformatf("unknown read data %h from %04h in scan_mode", data, address));
+    endtask
+
+    task scan_write(input logic [15:0] address, input logic [31:0] data);
+      logic [31:0] ignored;
+      logic error;
+      scan_access(1, address, data, ignored, error);
+      if (error !== 1'b0) fail($sformatf("write of %08h to %04h in scan_mode answered ERROR", data, address));
+    endtask
+
+    // Switch scan_mode just after a core_clk edge, while core_clk is high and scan_clk is stopped low,
+    // so the clock roots see a falling edge and no extra rising one.
+    task enter_scan(input logic shift);
+      set_judging(0);
+      core_step();
+      pins.scan_mode = 1;
+      pins.scan_en = shift;
+      core_step();
+      pins.core_clock_on = 0;
+      pins.fab_clock_on = 0;
+      pins.scan_clock_on = 1;
+      repeat (4) @(posedge pins.scan_clk);
+      #0.5;
+    endtask
+
+    task leave_scan();
+      pins.scan_en = 0;
+      repeat (2) @(posedge pins.scan_clk);
+      #0.5;
+      pins.scan_clock_on = 0;
+      #10.0;
+      pins.scan_mode = 0;
+      pins.core_clock_on = 1;
+      pins.fab_clock_on = 1;
+      core_step(4);
+    endtask
+
+    // a grant that waits at the port with gnt_ready low, on channel 0 with no RTT
+    task hold_grant(output logic [31:0] arrival);
+      int waited;
+      write_profile(5, 0, 0, 20'hFFFFF, 0);
+      setup_llid(100, 0, 5, 0);
+      set_credits(100, 100000, 0, 0);
+      set_ready_mode(READY_OFF);
+      send_bytes(100, 10, pins.mpcp_time);
+      waited = 0;
+      while (pins.gnt_valid !== 1'b1 && waited < 200) begin
+        core_step();
+        waited++;
+      end
+      if (pins.gnt_valid !== 1'b1) fail("bench: no grant to hold");
+      arrival = pins.gnt_data[47:16];
+    endtask
+
+    // Pull core_rst_n low, which scan_mode passes straight to the registers, and time the fall of
+    // rpt_ready (group 1) and gnt_valid (group 2) from the scan_clk edge that takes it.
+    task reset_edge_delays(output real rpt_delay, output real gnt_delay);
+      realtime edge_time;
+      rpt_delay = -1.0;
+      gnt_delay = -1.0;
+      if (pins.rpt_ready !== 1'b1 || pins.gnt_valid !== 1'b1) begin
+        fail($sformatf("bench: rpt_ready %b and gnt_valid %b before the reset, both must be 1", pins.rpt_ready, pins.gnt_valid));
+      end
+      pins.core_rst_n = 0;
+      @(posedge pins.scan_clk);
+      edge_time = $realtime;
+      for (int step = 0; step <= 300; step++) begin
+        if (rpt_delay < 0.0 && pins.rpt_ready === 1'b0) rpt_delay = $realtime - edge_time;
+        if (gnt_delay < 0.0 && pins.gnt_valid === 1'b0) gnt_delay = $realtime - edge_time;
+        #0.005;
+      end
+      @(posedge pins.scan_clk);
+      #0.5;
+      pins.core_rst_n = 1;
+    endtask
+
+    function void check_group_delay(input string what, input int group, input real delay, input bit staggered);
+      real expected;
+      expected = staggered ? group * STAGGER_NS : 0.0;
+      if (delay < 0.0) begin
+        fail($sformatf("%s: the group %0d port never changed after the edge", what, group));
+      end else if (staggered && (delay < expected * (1.0 - STAGGER_TOLERANCE) || delay > expected * (1.0 + STAGGER_TOLERANCE))) begin
+        fail($sformatf("%s: group %0d changed %0.3f ns after scan_clk, expected %0.3f ns within 20%%", what, group, delay, expected));
+      end else if (!staggered && delay > STAGGER_NS / 2.0) begin
+        fail($sformatf("%s: group %0d changed %0.3f ns after scan_clk, expected with the edge", what, group, delay));
+      end else begin
+        note($sformatf("%s: group %0d port changed %0.3f ns after scan_clk", what, group, delay));
+      end
+    endfunction
+
+    // Raise scan_en offset_ns after a rising edge of scan_clk, and count the rising edges until the
+    // read-data clock gate of the AHB slave, opened by SE, loads the status word into ahb_hrdata.
+    task se_load_edges(input real offset_ns, output int edges);
+      logic [31:0] status;
+      logic [31:0] value;
+      scan_read(FAB_STATUS, status);
+      scan_read(LEAD, value);
+      if (value === status) fail("bench: LEAD reads as the status word");
+
+      // capture: the gate stays closed between transfers
+      repeat (3) @(posedge pins.scan_clk);
+      #0.5;
+      if (pins.ahb_hrdata !== value) fail($sformatf("ahb_hrdata changed from %08h to %08h in capture", value, pins.ahb_hrdata));
+
+      @(posedge pins.scan_clk);
+      #(offset_ns);
+      pins.scan_en = 1;
+      edges = 0;
+      while (edges < 4) begin
+        @(posedge pins.scan_clk);
+        edges++;
+        #0.1;
+        if (pins.ahb_hrdata === status) break;
+      end
+      if (pins.ahb_hrdata !== status) edges = -1;
+      #0.4;
+      pins.scan_en = 0;
+      repeat (2) @(posedge pins.scan_clk);
+      #0.5;
+    endtask
+
+    // LLID reads and writes in capture. Every bank's bypass gives the write data of the intake pipeline,
+    // so each read returns the entry of the access before it, whatever LLID it names.
+    task check_store_bypass();
+      logic [31:0] first [4];
+      logic [31:0] value;
+      logic [31:0] expected [4];
+      note("LLID store bypass");
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          scan_read(llid_address(40 + b, k), value);
+          if (b == 0) begin
+            first[k] = value;
+          end else if (value !== first[k]) begin
+            fail($sformatf("bank %0d word %0d reads %08h in capture, bank 0 gave %08h", b, k, value, first[k]));
+          end
+        end
+      end
+
+      // writes merge into that entry, reserved bits forced to 0
+      scan_write(llid_address(46, 0), 32'hA5A5_FFFF);
+      scan_write(llid_address(43, 1), 32'hFFFF_FFFF);
+      expected = '{32'hA5A5_01FF, 32'h0FFF_FFFF, first[2], first[3]};
+      for (int b = 7; b >= 0; b--) begin
+        for (int k = 0; k < 4; k++) begin
+          scan_read(llid_address(40 + b, k), value);
+          if (value !== expected[k]) begin
+            fail($sformatf("bank %0d word %0d reads %08h in capture after the writes, expected %08h", b, k, value, expected[k]));
+          end
+        end
+      end
+    endtask
+
+    // Shift the checkerboard through every chain. A stitched chain inverts at each stage, so its scan_out
+    // alternates once flushed. At RTL and in the synthesized netlist the tails are tied off and scan_out stays 0.
+    task flush_chains(output bit chains);
+      logic [15:0] previous;
+      logic [15:0] sample;
+      logic [15:0] seen;
+      logic [15:0] stuck;
+      seen = '0;
+      stuck = '0;
+      previous = '0;
+      for (int i = 0; i < FLUSH_CYCLES; i++) begin
+        @(posedge pins.scan_clk);
+        #1.0;
+        sample = pins.scan_out;
+        if ($isunknown(sample)) fail($sformatf("unknown scan_out %b in shift", sample));
+        seen = seen | sample;
+        if (i >= FLUSH_CYCLES - FLUSH_CHECKED) stuck = stuck | ~(sample ^ previous);
+        previous = sample;
+        pins.scan_in = (i % 2 == 0) ? 16'h5555 : 16'hAAAA;
+      end
+      chains = (seen != '0);
+      if (chains && stuck != '0) fail($sformatf("scan_out bits %b do not alternate after the flush", stuck));
+      note($sformatf("shifted %0d cycles, %s", FLUSH_CYCLES, chains ? "every chain alternates at scan_out" : "scan_out stayed 0, no chains stitched"));
+    endtask
+
+    task run_scan();
+      logic [31:0] arrival;
+      logic [31:0] value;
+      real rpt_delay;
+      real gnt_delay;
+      int edges;
+      bit chains;
+      bring_up(32'h0090_0000);
+
+      // Test the bypass before any LLID access since power-up. The pipeline's write data then still holds
+      // its power-up value, the only way in which ones reach the reserved bits of an entry.
+      note("capture: SRAM bypass");
+      enter_scan(0);
+      check_store_bypass();
+      leave_scan();
+      set_judging(1);
+      note("func: the SRAMs kept their words");
+      check_llid(46);
+      check_llid(43);
+
+      // SE stays 0 in func while scan_en is high and scan_clk runs
+      note("func: scan_en high");
+      pins.scan_clock_on = 1;
+      pins.scan_en = 1;
+      reg_read(LEAD, value);
+      fab_step(20);
+      if (pins.ahb_hrdata !== value) fail($sformatf("ahb_hrdata changed from %08h to %08h in func with scan_en high", value, pins.ahb_hrdata));
+      if (pins.scan_out !== '0) fail($sformatf("scan_out %h in func", pins.scan_out));
+      pins.scan_en = 0;
+      pins.scan_clock_on = 0;
+      core_step(4);
+
+      // map words and aligned group edges in capture
+      hold_grant(arrival);
+      reg_read(map_address(0, int'(arrival[15:6]), int'(arrival[5])), value);
+      if (value == '0) fail($sformatf("map word of the held grant at %08h reads 0 in func", arrival));
+      note("capture: map bypass and aligned group clocks");
+      enter_scan(0);
+      for (int c = 0; c < 2; c++) begin
+        for (int w = 0; w < 8; w++) begin
+          scan_read(map_address(c, int'(arrival[15:6]) + w, int'(arrival[5])), value);
+          if (value !== '0) fail($sformatf("map channel %0d word %0d reads %08h in capture, expected the idle write data 0", c, int'(arrival[15:6]) + w, value));
+        end
+      end
+      reset_edge_delays(rpt_delay, gnt_delay);
+      check_group_delay("capture", 1, rpt_delay, 0);
+      check_group_delay("capture", 2, gnt_delay, 0);
+
+      note("shift: flush every chain");
+      @(posedge pins.scan_clk);
+      #0.5;
+      pins.scan_en = 1;
+      flush_chains(chains);
+      leave_scan();
+
+      // Without chains the core keeps its function in shift, with every clock gate open and the group
+      // clocks staggered, so SE and the stagger can be seen at the ports.
+      if (!chains) begin
+        set_judging(1);
+        bring_up(32'h00A0_0000);
+        hold_grant(arrival);
+        note("shift: staggered group clocks");
+        enter_scan(0);
+        @(posedge pins.scan_clk);
+        #0.5;
+        pins.scan_en = 1;
+        repeat (2) @(posedge pins.scan_clk);
+        #0.5;
+        reset_edge_delays(rpt_delay, gnt_delay);
+        check_group_delay("shift", 1, rpt_delay, 1);
+        check_group_delay("shift", 2, gnt_delay, 1);
+        pins.scan_en = 0;
+
+        // wait for the core to clear its memories after the reset
+        edges = 0;
+        do begin
+          scan_read(FAB_STATUS, value);
+          edges++;
+        end while (value[0] !== 1'b1 && edges < 200);
+        if (value[0] !== 1'b1) fail("core never became ready after the reset in scan_mode");
+
+        // SE is retimed on the falling edge of the group 3 test clock, 0.6 to 0.9 ns after that of scan_clk
+        note("shift: scan enable retiming");
+        se_load_edges(0.5, edges);
+        if (edges != 1) fail($sformatf("scan_en raised early in the cycle opened the clock gates after %0d edges, expected 1", edges));
+        se_load_edges(2.7, edges);
+        if (edges != 1) fail($sformatf("scan_en raised 0.5 ns after the fall of scan_clk opened the clock gates after %0d edges, expected 1", edges));
+        se_load_edges(3.2, edges);
+        if (edges != 2) fail($sformatf("scan_en raised 1.0 ns after the fall of scan_clk opened the clock gates after %0d edges, expected 2", edges));
+        leave_scan();
+      end
+
+      // normal operation again after a core reset
+      note("func after scan_mode");
+      set_judging(1);
+      set_ready_mode(READY_ON);
+      bring_up(32'h00B0_0000);
+      write_profile(5, 0, 0, 20'hFFFFF, 0);
+      setup_llid(100, 0, 5, 0);
+      set_credits(100, 100000, 0, 0);
+      send_bytes(100, 500, pins.mpcp_time);
+      wait_idle("scan");
+      check_counters("scan");
+    endtask
+
+    // ------------------------------------------------------------------
     // random: mixed traffic at the real time rate, configuration alongside
 
     task counter_bounds();
@@ -2221,6 +2561,7 @@ package zdba_bench;
         "horizon": run_horizon();
         "resets": run_resets();
         "shift": run_shift();
+        "scan": run_scan();
         "random": run_random();
         "credits": run_credits();
         default: fail($sformatf("unknown test %s", test_name));

@@ -102,6 +102,15 @@ module zdba_tb;
     copy_pins();
   end
 
+  // Copy twice more in the low phase of scan_clk, before and after the fall of the group 3 test clock,
+  // so the scan run can change scan_en on either side of that edge.
+  always @(negedge scan_clk) begin
+    #0.5;
+    copy_pins();
+    #0.5;
+    copy_pins();
+  end
+
   // the bus ready is the slave's own, unless another slave holds it low
   logic ahb_hready;
   assign ahb_hready = foreign_wait ? 1'b0 : pins.ahb_hreadyout;
