@@ -2509,6 +2509,41 @@ package zdba_bench;
     endtask
 
     // ------------------------------------------------------------------
+    // rules that hold in every run
+
+    // Only modes 3 and 4 search channel 1, and one LDPC codeword at 50 bytes per TQ already takes 44 TQ.
+    // No legal input therefore makes a channel-1 lane look for a run that starts above bit 20 of its word,
+    // and the run-extension mask bits of those starts never act on channel 1.
+    localparam int CHANNEL_ONE_SHORTEST = 44;
+
+    function void check_channel_one(input report_t report);
+      llid_entry_t state;
+      grant_t fields;
+      int unsigned length;
+      bit clip;
+      bit is_dropped;
+      state = model.entry[report.llid];
+      if (state.mode != MODE_50G_CH1 && state.mode != MODE_50G_EITHER) return;
+      if (!model.intake(report, state, fields, length, clip, is_dropped)) return;
+      if (length < CHANNEL_ONE_SHORTEST) begin
+        fail($sformatf("llid %0d searches channel 1 for %0d TQ, below %0d", report.llid, length, CHANNEL_ONE_SHORTEST));
+      end
+    endfunction
+
+    task rule_monitor();
+      forever begin
+        @(posedge pins.core_clk);
+        if (!(core_judged && judging) || reset_edges != 0) continue;
+        if (pins.scan_mode === 1'b0 && pins.scan_out !== '0) fail($sformatf("scan_out %h in func", pins.scan_out));
+        if (pins.rpt_valid === 1'b1 && pins.rpt_ready === 1'b1) check_channel_one(report_t'(pins.rpt_data));
+        if (pins.gnt_valid === 1'b1 && pins.gnt_ready === 1'b1 && pins.gnt_data[12:11] == 2'b10
+            && pins.gnt_data[63:48] < 16'(CHANNEL_ONE_SHORTEST)) begin
+          fail($sformatf("channel 1 grant of %0d TQ, below %0d", pins.gnt_data[63:48], CHANNEL_ONE_SHORTEST));
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // watchdog and verdict
 
     // the limit is read again every microsecond, so each run can set its own
@@ -2543,6 +2578,7 @@ package zdba_bench;
         fab_monitor();
         ahb_server();
         watchdog();
+        rule_monitor();
       join_none
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
