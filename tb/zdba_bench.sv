@@ -1467,22 +1467,28 @@ package zdba_bench;
 
       // reset values
       note("reset values");
-      reg_expect(CTRL, 32'h1, 32'h1, "CTRL");
-      reg_expect(STATUS, 32'h1, 32'h7, "STATUS");
-      reg_expect(LEAD, 32'd2048, 32'hFFFF, "LEAD");
-      reg_expect(HORIZON_GUARD, 32'd64, 32'hFFFF, "HORIZON_GUARD");
+      reg_expect(CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+      reg_expect(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS");
+      reg_expect(LEAD, 32'd2048, 32'hFFFF_FFFF, "LEAD");
+      reg_expect(HORIZON_GUARD, 32'd64, 32'hFFFF_FFFF, "HORIZON_GUARD");
       for (int a = 0; a < 5; a++) reg_expect(CNT_REPORTS + 16'(4 * a), 32'd0, 32'hFFFF_FFFF, "counter");
-      reg_expect(FAB_STATUS, 32'h2DBA_0001, 32'hFFFF_0003, "FAB_STATUS");
+      reg_expect(FAB_STATUS, 32'h2DBA_0001, 32'hFFFF_FFFF, "FAB_STATUS");
 
       // read-write registers
-      note("read-write registers");
+      note("read-write registers, reserved bits read as zero");
       pause_scheduling();
       foreach (patterns[k]) begin
         reg_write(LEAD, patterns[k]);
-        reg_expect(LEAD, patterns[k], 32'hFFFF, "LEAD");
+        reg_expect(LEAD, patterns[k] & 32'hFFFF, 32'hFFFF_FFFF, "LEAD");
         reg_write(HORIZON_GUARD, ~patterns[k]);
-        reg_expect(HORIZON_GUARD, ~patterns[k], 32'hFFFF, "HORIZON_GUARD");
+        reg_expect(HORIZON_GUARD, ~patterns[k] & 32'hFFFF, 32'hFFFF_FFFF, "HORIZON_GUARD");
       end
+      reg_write(CTRL, 32'hFFFF_FFFF);
+      reg_expect(CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writing ones");
+      reg_write(CTRL, 32'hFFFF_FEFE);
+      reg_expect(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL with sched_enable cleared");
+      reg_expect(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS");
+      reg_expect(FAB_STATUS, 32'h2DBA_0001, 32'hFFFF_FFFF, "FAB_STATUS");
       reg_write(LEAD, 2048);
       reg_write(HORIZON_GUARD, 64);
       resume_scheduling();
