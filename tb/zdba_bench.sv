@@ -2046,13 +2046,20 @@ package zdba_bench;
       if (error !== 1'b0) fail($sformatf("write of %08h to %04h in scan_mode answered ERROR", data, address));
     endtask
 
-    // Switch scan_mode just after a core_clk edge, while core_clk is high and scan_clk is stopped low,
-    // so the clock roots see a falling edge and no extra rising one.
-    task enter_scan(input logic shift);
+    // Enter capture. The retiming flops have no reset, so SE could be high at the first capture edge
+    // until they have seen a falling edge of scan_clk with scan_en low.
+    task enter_scan();
       set_judging(0);
+      pins.scan_en = 0;
+      pins.scan_clock_on = 1;
+      repeat (2) @(negedge pins.scan_clk);
+      pins.scan_clock_on = 0;
+      #5.0;
+
+      // Switch scan_mode just after a core_clk edge, while core_clk is high and scan_clk is stopped low,
+      // so the clock roots see a falling edge and no extra rising one.
       core_step();
       pins.scan_mode = 1;
-      pins.scan_en = shift;
       core_step();
       pins.core_clock_on = 0;
       pins.fab_clock_on = 0;
@@ -2211,7 +2218,11 @@ package zdba_bench;
       end
       chains = (seen != '0);
       if (chains && stuck != '0) fail($sformatf("scan_out bits %b do not alternate after the flush", stuck));
-      note($sformatf("shifted %0d cycles, %s", FLUSH_CYCLES, chains ? "every chain alternates at scan_out" : "scan_out stayed 0, no chains stitched"));
+      if (chains) begin
+        note($sformatf("shifted %0d cycles, every chain alternates at scan_out", FLUSH_CYCLES));
+      end else begin
+        note($sformatf("shifted %0d cycles, scan_out stayed 0 with no chains stitched", FLUSH_CYCLES));
+      end
     endtask
 
     task run_scan();
@@ -2226,7 +2237,7 @@ package zdba_bench;
       // Test the bypass before any LLID access since power-up. The pipeline's write data then still holds
       // its power-up value, the only way in which ones reach the reserved bits of an entry.
       note("capture: SRAM bypass");
-      enter_scan(0);
+      enter_scan();
       check_store_bypass();
       leave_scan();
       set_judging(1);
@@ -2251,7 +2262,7 @@ package zdba_bench;
       reg_read(map_address(0, int'(arrival[15:6]), int'(arrival[5])), value);
       if (value == '0) fail($sformatf("map word of the held grant at %08h reads 0 in func", arrival));
       note("capture: map bypass and aligned group clocks");
-      enter_scan(0);
+      enter_scan();
       for (int c = 0; c < 2; c++) begin
         for (int w = 0; w < 8; w++) begin
           scan_read(map_address(c, int'(arrival[15:6]) + w, int'(arrival[5])), value);
@@ -2272,11 +2283,11 @@ package zdba_bench;
       // Without chains the core keeps its function in shift, with every clock gate open and the group
       // clocks staggered, so SE and the stagger can be seen at the ports.
       if (!chains) begin
-        set_judging(1);
         bring_up(32'h00A0_0000);
+        set_judging(1);
         hold_grant(arrival);
         note("shift: staggered group clocks");
-        enter_scan(0);
+        enter_scan();
         @(posedge pins.scan_clk);
         #0.5;
         pins.scan_en = 1;
@@ -2306,11 +2317,11 @@ package zdba_bench;
         leave_scan();
       end
 
-      // normal operation again after a core reset
+      // Judge the outputs again once the reset has acted, because a flush leaves the flops as shifted.
       note("func after scan_mode");
-      set_judging(1);
       set_ready_mode(READY_ON);
       bring_up(32'h00B0_0000);
+      set_judging(1);
       write_profile(5, 0, 0, 20'hFFFFF, 0);
       setup_llid(100, 0, 5, 0);
       set_credits(100, 100000, 0, 0);
