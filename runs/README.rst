@@ -56,6 +56,15 @@ the fix.
      - n/a
      - n/a
      - `mutants-first.rst`_
+   * - f216c4c, mutants with the scan run
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-scan.rst`_
 
    * - four timeline columns, routed
      - routed, extracted
@@ -100,6 +109,7 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _placement-8-lanes.rst: placement-8-lanes.rst
 .. _bench-horizon.rst: bench-horizon.rst
 .. _mutants-first.rst: mutants-first.rst
+.. _mutants-scan.rst: mutants-scan.rst
 .. _cell_counts.rst: cell_counts.rst
 .. _timeline-rows.rst: timeline-rows.rst
 .. _first-full-pass.rst: first-full-pass.rst
