@@ -221,6 +221,17 @@ for {set group 0} {$group < $group_count} {incr group} {
   set x [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members] * $dbu)}]
   set y [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members] * $dbu)}]
   lassign [free_point $x $y $blocked $core] x y
+
+  # put it on a site of the row below, in that row's orientation
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {$site_width * round(double($x) / $site_width)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      set y [$box yMin]
+      $root_cell setOrient [$row getOrient]
+    }
+  }
   $root_cell setLocation $x $y
   $root_cell setPlacementStatus FIRM
   puts [format "  core root %d at %.2f %.2f um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
