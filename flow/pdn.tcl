@@ -17,8 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
 # VDD and VSS bumps each stand on a 50 um pitch, offset by 25 um in x and y, in an array
-# centred on the die with every 16 um pad inside it. The M9 and M8 straps repeat every 10 um
-# in the phase of the bumps, VDD 5 um from VSS, so every bump lies on straps of its own net.
+# centred on the die with every 16 um pad inside it. The straps above M6 are laid in the
+# phase of the VDD bumps, with VSS half a strap pitch away, so every bump lies on straps of
+# its own net.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_step [expr {$bump_pitch / 2}]
@@ -38,9 +39,8 @@ for {set column 0} {$column <= $columns} {incr column} {
     }
   }
 }
-set mesh_pitch 10.0
-set vdd_phase_x [expr {fmod($bump_x0 + $bump_step, $mesh_pitch)}]
-set vdd_phase_y [expr {fmod($bump_y0 + $bump_step, $mesh_pitch)}]
+set vdd_bump_x [expr {$bump_x0 + $bump_step}]
+set vdd_bump_y [expr {$bump_y0 + $bump_step}]
 
 # write the bumps as voltage sources for the drop analysis
 foreach net {VDD VSS} volts [list $::env(VOLTAGE) 0.0] {
@@ -72,21 +72,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 under every M9 pair
+# M7 pairs every 10 um
 # The SRAMs draw their current through the M6 and M7 crossings over them, and one M7 pair in
 # 20 um left the timeline SRAMs 5.5% low.
+set m7_pitch 10.0
 set m7_width 0.544
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$mesh_pitch / 2 - $m7_width}] \
-  -pitch $mesh_pitch -offset [mesh_offset $core_x0 $vdd_phase_x $mesh_pitch $m7_width]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [mesh_offset $core_x0 [expr {fmod($vdd_bump_x, $m7_pitch)}] $m7_pitch $m7_width]
 
-# M8 and M9 meshes
-# No signal routes above M7, so the meshes take the widest straps that the layers allow.
-set mesh_width 2.0
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset $core_y0 $vdd_phase_y $mesh_pitch $mesh_width]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset $core_x0 $vdd_phase_x $mesh_pitch $mesh_width]
+# M8 mesh
+# No signal routes above M7, so M8 takes the widest straps that the layer allows.
+set m8_pitch 10.0
+set m8_width 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [mesh_offset $core_y0 [expr {fmod($vdd_bump_y, $m8_pitch)}] $m8_pitch $m8_width]
+
+# M9 mesh
+# M9 is thin (0.4 ohm a square), and the south timeline SRAMs take their VDD from bumps 20 to
+# 30 um away, so M9 carries nine straps of each net per bump pitch. Because 25 um is 4.5 strap
+# pitches, the VSS straps then centre on the VSS bumps too, and every pad covers three straps
+# of its net. The width leaves the 1.0 um spacing of wide M9.
+set m9_pitch [expr {$bump_pitch / 9}]
+set m9_width 1.76
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [mesh_offset $core_x0 [expr {fmod($vdd_bump_x, $m9_pitch)}] $m9_pitch $m9_width]
 
 # vias
 # V6 and V8 cuts are pitched apart further than pdngen's default, which breaks the cut spacing
