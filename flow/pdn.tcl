@@ -81,9 +81,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
   -pitch $m7_pitch -offset [mesh_offset $core_x0 [expr {fmod($vdd_bump_x, $m7_pitch)}] $m7_pitch $m7_width]
 
 # M8 mesh
-# No signal routes above M7, so M8 takes the widest straps that the layer allows (2.0 um), at
-# the 1.0 um spacing of wide M8.
-set m8_pitch 6.0
+# No signal routes above M7, so M8 takes the widest straps that the layer allows. Keep its
+# pitch at 10 um: every added M8 strap puts V7 cuts on the M7 straps, and that small change of
+# M7 blockage moved the whole placement (setup -14.4 ps at SS, hold buffers at 8.0% of area).
+set m8_pitch 10.0
 set m8_width 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [mesh_offset $core_y0 [expr {fmod($vdd_bump_y, $m8_pitch)}] $m8_pitch $m8_width]
