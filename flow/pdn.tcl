@@ -92,8 +92,8 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch /
 # M9 mesh
 # M9 is thin (0.4 ohm a square), and the south timeline SRAMs take their VDD from bumps 20 to
 # 30 um away, so M9 carries nine straps of each net per bump pitch. Because 25 um is 4.5 strap
-# pitches, the VSS straps then centre on the VSS bumps too, and every pad covers three straps
-# of its net. The width leaves the 1.0 um spacing of wide M9.
+# pitches, the VSS straps stand to the VSS bumps as the VDD straps to the VDD bumps, and a pad
+# covers three straps of its net. The width leaves the 1.0 um spacing of wide M9.
 set m9_pitch [expr {$bump_pitch / 9}]
 set m9_width 1.76
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
