@@ -786,8 +786,11 @@ The grid has M1 and M2 rails, M5 vertical straps (also over every SRAM, whose
 supplies are horizontal M4 stripes), M6 horizontal straps, sparse M7 straps
 that leave most M7 tracks to signals, and wide M8 and M9 meshes. VDD and VSS
 bumps each lie on a 50 um pitch, offset from each other by 25 um, so about 8 by
-2 bumps of each rail fall on the block. The IR analysis feeds the grid at M9
-points under each bump's pad. M8 and M9 are given resistance values from the
+2 bumps of each rail fall on the block. M9 is thin (0.4 ohm a square), and
+each SRAM row draws one rail from bumps 20 to 30 um away, so M9 has nine
+straps of each net per bump pitch (1.76 um every 5.56 um) and each 16 um pad
+covers three straps of its net. The IR analysis feeds the grid at M9 points
+under each bump's pad. M8 and M9 are given resistance values from the
 extraction rules, because the platform gives them none.
 
 The requirement allows 3% static drop per rail at 1.25 times peak power. Static
