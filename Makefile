@@ -176,6 +176,14 @@ bumps: place
 	@cmp -s $(BUILD)/bumps.toml $(PROJECT_DIR)/signoff/$(DESIGN_NAME).bumps.toml || \
 	  { echo "signoff/$(DESIGN_NAME).bumps.toml does not match this layout's bumps: copy $(BUILD)/bumps.toml over it"; exit 1; }
 
+# stagger offsets of the port registers and chain ends, which sign-off reads from a committed file
+.PHONY: scan-offsets
+scan-offsets: final
+	python3 $(PROJECT_DIR)/signoff/scan_offsets.py $(FLOW_WORK)/scan_chains.json --netlist $(FLOW_RESULTS)/6_final.v \
+	  --lef-dir $(PLATFORM_DIR)/lef -o $(BUILD)/scan_offsets.toml
+	@cmp -s $(BUILD)/scan_offsets.toml $(PROJECT_DIR)/signoff/$(DESIGN_NAME).scan.toml || \
+	  { echo "signoff/$(DESIGN_NAME).scan.toml does not match this layout's chains: copy $(BUILD)/scan_offsets.toml over it"; exit 1; }
+
 # the project's own checks of the routed layout, each shown to fail on its bad inputs
 .PHONY: check-layout
 check-layout: final
@@ -186,13 +194,13 @@ check-layout: final
 	  --pending $(PROJECT_DIR)/signoff/pending
 
 # continuous integration: testbench, mutants and coverage, reset check, the flow through
-# detailed routing and its checks, and equivalence of the last netlist with the RTL
+# detailed routing and its checks, the stagger offsets, and equivalence of the last netlist with the RTL
 .PHONY: ci function
 function:
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
 	  -j $(THREADS) --out $(BUILD)/signoff/function
 
-ci: function xcheck check-floorplan bumps early ci-flow check-layout equiv
+ci: function xcheck check-floorplan bumps early ci-flow check-layout scan-offsets equiv
 	@echo "ci: all steps passed"
 
 # the whole level from a clean checkout: layout to GDS, sign-off in both power variants,
