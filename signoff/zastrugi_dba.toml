@@ -46,16 +46,10 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
-# Port registers that the shift stagger clocks away from the mean. The chain
-# heads and tails are in zastrugi_dba.scan.toml.
-[[timing.offset]]
-name = ["u_ahb_slave.ahb_hreadyout*", "u_ahb_slave.ahb_hresp*", "u_ahb_slave.ahb_hrdata*"]
-reason = "AHB output registers in group 0, which the shift stagger clocks first, 750 ps (typical) before group 3. Their 1.0 ns budget in func is still timed from the mean."
-
-[[timing.offset]]
-name = ["u_intake.rpt_ready_q*"]
-reason = "report ready register in group 1, whose shift clock the stagger delays by 250 ps (typical) after group 0. Its 410 ps budget in func is still timed from the mean."
-
+# Stagger offsets. The port registers and chain ends of each stagger group are
+# generated into zastrugi_dba.scan.toml. An offset takes a register out of the
+# port-skew check in every mode, so the output registers are held to the mean
+# arrival in func only by their port budgets.
 [[timing.offset]]
 name = ["u_clock_reset.u_scan_en_retime"]
 reason = "takes scan_en on the falling edge of the group 3 test clock behind the longest stagger line, so that SE changes while every group clock is low"
