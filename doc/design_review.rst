@@ -244,6 +244,7 @@ testbench against the whole RTL.
    * - In shift, the port registers lie in all four stagger groups, so 67 of
        160 sit more than 0.25 ns from the mean test clock arrival.
      - moderate
-     - None yet. Offsets for every port register, or port registers kept in
-       one group, would settle it.
-     - open (sign-off clocks check)
+     - Every register at a port in shift and every chain head and tail is
+       listed as an offset with its group's stagger delay, generated from the
+       routed netlist and checked in CI against the committed list.
+     - sign-off clocks check

@@ -643,9 +643,11 @@ Timing in the test modes is arranged as follows:
   SE is high at every shift edge, shows that the cut is safe.
 * The SE tree is a half-cycle path from its falling-edge flop, in shift and
   capture.
-* Chain heads and tails in groups 1 to 3 are clocked apart from the mean
-  arrival by design. They are listed as offsets, and the hold from ``scan_in``
-  to the later groups' heads is closed with delay cells.
+* Registers at ports and chain heads and tails are clocked apart from the
+  mean arrival by design, since they lie in all four groups. They are listed
+  as offsets, generated from the routed netlist with the group of each
+  register's clock root, and the hold from ``scan_in`` to the later groups'
+  heads is closed with delay cells.
 * The cycles between shift and capture launch on one kind of edge and capture
   on the other. Their hold is that of the mode of the capturing edge, and
   capture has more than 3 ns of setup slack, so they need no mode of their own.

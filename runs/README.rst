@@ -93,6 +93,15 @@ the fix.
      - pass
      - 14,388
      - `first-full-pass.rst`_
+   * - b10 layout, clocks check with stagger offsets
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `stagger-offsets.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -103,3 +112,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _cell_counts.rst: cell_counts.rst
 .. _timeline-rows.rst: timeline-rows.rst
 .. _first-full-pass.rst: first-full-pass.rst
+.. _stagger-offsets.rst: stagger-offsets.rst
