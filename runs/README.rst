@@ -120,6 +120,15 @@ the fix.
      - n/a
      - 13,849
      - `floorplan-regions.rst`_
+   * - b10 layout, clocks check with stagger offsets
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `stagger-offsets.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -133,3 +142,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _first-full-pass.rst: first-full-pass.rst
 .. _bonded-full-load.rst: bonded-full-load.rst
 .. _floorplan-regions.rst: floorplan-regions.rst
+.. _stagger-offsets.rst: stagger-offsets.rst
