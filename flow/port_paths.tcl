@@ -39,7 +39,7 @@ proc keep_port_paths {patterns} {
           continue
         }
         foreach other [$inst getITerms] {
-          if {[$other isSignal] && [$other getNet] ne $net} {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
             lappend queue [$other getNet]
           }
         }
