@@ -195,15 +195,3 @@ set x1 [expr {$core_x1 - $end_share * $channel_width}]
 set y0 [expr {$core_y0 + $row_height * ceil(($timeline_height + $::env(MACRO_ROWS_HALO_Y)) / $row_height)}]
 set height [expr {$row_height * ceil($area / $fence_density / ($x1 - $x0) / $row_height)}]
 fence $block grant_out [list $x0 $y0 $x1 [expr {$y0 + $height}]] $insts
-
-# Fence the intake into the band over the LLID store, under the report pins. Left free, the
-# register block took the band and pushed the intake into the west band, so that every wire
-# from the intake to its SRAM channels and to the sizer crossed the SRAM pairs on M6 and
-# overflowed there at global route. The fence stays inclusive, because repair buffers join
-# no group and an exclusive band pushed them out to its two ends.
-# The SRAM wrappers' cells (clock gates, scan bypass) stay free to sit at the SRAM pins.
-lassign [unit_area $block {^u_intake[./](?!u_store[./]g_bank)}] area insts
-set x0 [expr {double([lindex [lindex $store_boxes 0] 0]) / $dbu}]
-set y0 [expr {$row_height * ceil(([tcl::mathfunc::max {*}[lmap box [lrange $boxes 0 7] {lindex $box 3}]] / double($dbu) + $::env(MACRO_ROWS_HALO_Y)) / $row_height)}]
-fence $block intake [list $x0 $y0 $store_x1 $core_y1] $insts
-puts [format "  intake band density %.2f" [expr {$area / (($store_x1 - $x0) * ($core_y1 - $y0))}]]

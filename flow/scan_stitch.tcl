@@ -182,58 +182,37 @@ for {set group 0} {$group < $group_count} {incr group} {
   puts [format "  group %d: x %7.2f to %7.2f um, %5d flops" $group [lindex $edges $group] [lindex $edges [expr {$group + 1}]] $count]
 }
 
-# place each core root mux at the centre of its group's flops, where the clock tree starts
-# Groups hold equal numbers of flops, so group 0 spans the west band, the LLID store and the
-# intake band over it. The middle of its x range lay on the store, and the root, moved to the
-# west band, left the intake band's flops 120 ps later than the west band's. A centre that
-# falls on an SRAM or its halo moves up or down out of it, or else sideways. The roots are
-# fixed there, since legalizing and repair had moved group 0's root back to the west band.
+# place each core root mux at the centre of its group, where the clock tree starts
+# A centre that falls on an SRAM or its halo moves to the nearer side of it.
 set halo [expr {round(5.5 * $dbu)}]
-set blocked {}
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set spans {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+    lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
   }
 }
-proc free_point {x y blocked core} {
-  foreach box $blocked {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set best {}
-      foreach {move_x move_y} [list $x $y1 $x $y0 $x0 $y $x1 $y] {
-        if {$move_y < [$core yMin] || $move_y > [$core yMax] || $move_x < [$core xMin] || $move_x > [$core xMax]} {
-          continue
-        }
-        set cost [expr {abs($move_x - $x) + abs($move_y - $y) + ($move_x != $x ? 1000000 : 0)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $move_x $move_y]
-        }
-      }
-      return [free_point [lindex $best 1] [lindex $best 2] $blocked $core]
-    }
+set merged {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x0 x1
+  if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+  } else {
+    lappend merged $span
   }
-  return [list $x $y]
 }
 for {set group 0} {$group < $group_count} {incr group} {
   set root_cell [$block findInst [dict get $root_cells core_root_$group]]
-  set members [dict get $groups $group]
-  set x [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members] * $dbu)}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members] * $dbu)}]
-  lassign [free_point $x $y $blocked $core] x y
-
-  # put it on a site of the row below, in that row's orientation
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set x [expr {$site_width * round(double($x) / $site_width)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      set y [$box yMin]
-      $root_cell setOrient [$row getOrient]
+  set x [expr {round(([lindex $edges $group] + [lindex $edges [expr {$group + 1}]]) / 2.0 * $dbu)}]
+  foreach span $merged {
+    lassign $span x0 x1
+    if {$x >= $x0 && $x <= $x1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - [[$root_cell getMaster] getWidth] : $x1}]
     }
   }
   $root_cell setLocation $x $y
-  $root_cell setPlacementStatus FIRM
+  $root_cell setPlacementStatus PLACED
   puts [format "  core root %d at %.2f %.2f um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
