@@ -226,13 +226,15 @@ function:
 ci: function xcheck check-floorplan bumps early ci-flow check-layout scan-offsets equiv
 	@echo "ci: all steps passed"
 
-# the whole level from a clean checkout: layout to GDS, sign-off in both power variants,
-# and the project's own checks
+# the whole level from a clean checkout: layout to GDS with the ECO, the project's own checks,
+# the hand-off views, and sign-off in both power variants
 .PHONY: signoff
-signoff: ci clock-corners shift-sim
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=func -j $(THREADS) \
+# SIGNOFF_FLAGS passes options to both runs, e.g. --release --record for a release
+SIGNOFF_FLAGS ?=
+signoff: ci clock-corners shift-sim capture-sim hold-classes handoff
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=func -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/$(DESIGN_NAME)-func
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=shift -j $(THREADS) \
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=shift -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/$(DESIGN_NAME)-shift
 
 # one step of the layout flow on the saved databases, without the stage checks

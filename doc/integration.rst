@@ -42,7 +42,7 @@ abstract of the hand-off gives the exact pin shapes.
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[127:0]``
      - 130
      - x 24.14 to 194.81
-     - intake band over the LLID store
+     - band over the LLID store
    * - North
      - ``mpcp_time[31:0]``
      - 32

@@ -771,7 +771,7 @@ so a chain inverts at every stage). The 16 chains have equal lengths within one
 flop and form four groups of four. After the first global placement the scan
 flops are split at their x quantiles into four groups of equal size, group 0
 in the west, and the fabric domain's flops count for group 0. Group 0 then
-spans the west band and the LLID store with the intake band above it. The
+spans the west band and the LLID store with the band above it. The
 chains are stitched by location inside their group, and no chain crosses a
 group. The fabric domain's flops form the head of chain 0 and join its core
 flops through a lockup latch that is open while the fabric clock is low.
@@ -779,9 +779,9 @@ The SRAMs are not scanned, and neither are the two retiming flops of the clock
 control.
 
 Each group has one core clock root, and group 0 also has the fabric clock root.
-Each core root is placed at the mean position of its group's flops, where its
-tree starts. A position that falls on an SRAM or its halo moves up or down out
-of it, or else sideways. A root selects ``core_clk`` when ``scan_mode`` is 0
+Each core root is placed at the middle of its group's x range, on the middle
+row of the core, where its tree starts. A position that falls on an SRAM or its
+halo moves to the nearer side of it. A root selects ``core_clk`` when ``scan_mode`` is 0
 and the group's test clock when it is 1. The root muxes take the LVT flavour.
 The test clock of group g is ``scan_clk`` delayed by g x 250 ps (typical,
 within 20%) while the stagger select is 1, and undelayed while it is 0. The
@@ -909,13 +909,12 @@ netlist, from the run record Floorplan regions of the current netlist.
    * - LLID store
      - 190 um
      - 169.8 um
-     - 8 x 256x128 SRAM flush with the south edge, the intake fenced into the
+     - 8 x 256x128 SRAM flush with the south edge, the register block in the
        band above them
    * - Sizer band
      - 45 um
      - 26.6 um
-     - sizer and request queue, fenced into a strip beside the LLID store.
-       The band is also sized for the register block, which has no fence.
+     - sizer and request queue, fenced into a strip beside the LLID store
    * - Timeline
      - 165 um
      - 221.9 um
@@ -929,13 +928,14 @@ pins face east, and 0.1 um between the two. Between pairs lie pin channels of
 12 um, which placement blockages keep free for routing. The store is
 8 x 16.72 um of macros and 3 x 12 um of channels, about 170 um, and its outer
 pins face the halos of the west band and the sizer band. The SRAMs' height of
-84 um leaves a band of 19 um above them after a 5 um halo. The intake is
-fenced into that band, under the report pins, apart from the SRAM wrappers'
-cells, which stay free to sit at the SRAM pins. Left free, the register block
-took the band and pushed the intake into the west band, so that every wire from
-the intake to its SRAM channels and to the sizer crossed the SRAM pairs on M6
-and overflowed there in global routing. The fence is inclusive, because an
-exclusive one pushed the repair buffers out to its two ends.
+84 um leaves a band of 19 um above them after a 5 um halo, which the placer
+gives to the register block, with the intake beside it in the west band. Its
+wires to the SRAM channels and to the sizer cross the SRAM pairs on M6, which
+global route allows for by keeping only a tenth of M4 to M7 back for pin
+access. A fence that put the intake into the band made group 0 of the scan
+clock tree an L along the west and north edges, with 100 to 270 ps of skew,
+so it was taken out again (run record Closure: congestion, intake fence and
+group 0's clock tree).
 
 The timeline SRAMs stand in two rows of eight. Channel 0 lies along the north
 edge and channel 1 along the south edge, and channel-0 bank b stands directly
