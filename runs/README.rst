@@ -93,6 +93,15 @@ the fix.
      - pass
      - 14,388
      - `first-full-pass.rst`_
+   * - b9e0bb1, denser M9 grid
+     - routed, extracted
+     - +1.3
+     - 0
+     - +0.9 / -4.7
+     - 2,080
+     - 0
+     - 14,388
+     - `power-grid-m9.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -103,3 +112,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _cell_counts.rst: cell_counts.rst
 .. _timeline-rows.rst: timeline-rows.rst
 .. _first-full-pass.rst: first-full-pass.rst
+.. _power-grid-m9.rst: power-grid-m9.rst
