@@ -129,6 +129,15 @@ the fix.
      - n/a
      - n/a
      - `stagger-offsets.rst`_
+   * - b9e0bb1, denser M9 grid
+     - routed, extracted
+     - +1.3
+     - 0
+     - +0.9 / -4.7
+     - 2,080
+     - 0
+     - 14,388
+     - `power-grid-m9.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -143,3 +152,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _bonded-full-load.rst: bonded-full-load.rst
 .. _floorplan-regions.rst: floorplan-regions.rst
 .. _stagger-offsets.rst: stagger-offsets.rst
+.. _power-grid-m9.rst: power-grid-m9.rst
