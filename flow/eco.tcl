@@ -17,9 +17,14 @@ if {$mode eq "layout"} {
   set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
 }
 
-# Each mode's hold repair keeps this margin, above the flow's own, because sign-off's
-# extraction read hold up to 8 ps below the flow's at the ports and chain heads.
-set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_MARGIN)}]
+# The layout round keeps a margin above the flow's own, because sign-off's extraction read
+# hold up to 8 ps below the flow's on port paths. The shift round keeps the flow's margin:
+# with the larger one it padded 6,610 chain links that met hold by less than 25 ps, and
+# their cells cost func setup 219 ps.
+set margin $::env(HOLD_SLACK_MARGIN)
+if {$mode eq "layout"} {
+  set margin [expr {$margin + $::env(ECO_HOLD_MARGIN)}]
+}
 
 proc report_modes {label} {
   foreach corner {slow fast} {
