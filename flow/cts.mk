@@ -16,8 +16,8 @@ export CTS_ARGS = -max_skew 50 -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L B
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS = M6-M7
 # balance of the west pair of groups against the east pair: um of wire, and buffers
-export CLOCK_TRUNK_WEST_LEAD = 70
-export CLOCK_TRUNK_EAST_RELAYS = 1
+export CLOCK_TRUNK_WEST_LEAD = 0
+export CLOCK_TRUNK_EAST_RELAYS = 0
 
 # register clock gates (cts_pre.tcl): widest spread of loads in um that a gate drives alone
 export CLOCK_GATE_SPAN = 40

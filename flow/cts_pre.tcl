@@ -202,9 +202,9 @@ dict for {group inst} $roots {
 # The west pair of roots forks at W, the east pair at E, and the trunk forks at F, each at
 # equal wire length to both sides. The branch forks lie on the row of the first root of their
 # pair, which keeps the west fork in the band above the LLID store, and the trunk fork on the
-# row of the east fork. The trees of groups 0 and 1 come out about 35 ps later than those of
-# groups 2 and 3, so the west side is given less wire than the east (CLOCK_TRUNK_WEST_LEAD)
-# and the east branch relay buffers (CLOCK_TRUNK_EAST_RELAYS), in the core and test trunks alike.
+# row of the east fork. Where the trees of one pair come out later than those of the other,
+# the west side can be given less wire than the east (CLOCK_TRUNK_WEST_LEAD) and the east
+# branch relay buffers (CLOCK_TRUNK_EAST_RELAYS), in the core and test trunks alike.
 set west_fork [along [dict get $root_at 0] [dict get $root_at 1] [expr {[distance [dict get $root_at 0] [dict get $root_at 1]] / 2.0}] horizontal]
 set east_fork [along [dict get $root_at 2] [dict get $root_at 3] [expr {[distance [dict get $root_at 2] [dict get $root_at 3]] / 2.0}] horizontal]
 set west_reach [distance $west_fork [dict get $root_at 0]]
