@@ -137,7 +137,7 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route $(ECO_FILES),$(FLOW_RESULTS)/5_5_eco.odb,\
 	  $(call eco_round,shift,5_route,5_4_eco_shift) && \
 	  $(call eco_round,layout,5_4_eco_shift,5_5_eco) && \
-	  $(call report,5_5_eco.odb,5_5_eco.sdc,5_6_timing,extraction))
+	  $(call report,5_5_eco.odb,5_route.sdc,5_6_timing,extraction))
 
 # final database and GDS from the ECO's database
 final: eco

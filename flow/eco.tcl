@@ -17,13 +17,17 @@ if {$mode eq "layout"} {
   set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
 }
 
-# The layout round keeps a margin above the flow's own, because sign-off's extraction read
-# hold up to 8 ps below the flow's on port paths. The shift round keeps the flow's margin:
-# with the larger one it padded 6,610 chain links that met hold by less than 25 ps, and
-# their cells cost func setup 219 ps.
+# Hold repair keeps the flow's margin. Registers that take an input port get ECO_HOLD_MARGIN
+# more in the layout round, because sign-off's extraction read hold up to 8 ps below the
+# flow's on those paths. A larger margin everywhere padded about 6,600 chain links that met
+# hold by less than 25 ps, and in the shift round their cells cost func setup 219 ps.
 set margin $::env(HOLD_SLACK_MARGIN)
 if {$mode eq "layout"} {
-  set margin [expr {$margin + $::env(ECO_HOLD_MARGIN)}]
+  set functional_inputs [get_ports -filter "direction == input" {rpt_* gnt_ready mpcp_time* ahb_*}]
+  set port_registers [get_fanout -from $functional_inputs -endpoints_only -flat]
+  set port_clock_pins [get_pins -of_objects [get_cells -of_objects $port_registers] -filter "direction == input && is_clock"]
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_HOLD_MARGIN)}] $port_clock_pins
+  puts "registers behind input ports with the larger hold margin: [llength $port_clock_pins]"
 }
 
 proc report_modes {label} {
