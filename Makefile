@@ -231,11 +231,13 @@ ci: function xcheck check-floorplan bumps early ci-flow check-layout scan-offset
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options to both runs, e.g. --release --record for a release
 SIGNOFF_FLAGS ?=
+# Both variants run whatever the first one gives; the target fails if either does.
 signoff: ci clock-corners shift-sim capture-sim hold-classes handoff
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=func -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/$(DESIGN_NAME)-func
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml -D variant=shift -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/$(DESIGN_NAME)-shift
+	cd $(PROJECT_DIR) && status=0; \
+	for variant in func shift; do \
+	  signoff run signoff/$(DESIGN_NAME).toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/$(DESIGN_NAME)-$$variant || status=1; \
+	done; exit $$status
 
 # one step of the layout flow on the saved databases, without the stage checks
 # (for restarting a step by hand, e.g. make step-do-finish)
