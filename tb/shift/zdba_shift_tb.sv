@@ -9,8 +9,9 @@ module zdba_shift_tb;
   localparam realtime ENABLE_AT = 2.0;
   localparam int WARM_CYCLES = 2;
 
-  // A degree-14 m-sequence gives every flop of every chain its own 14-bit code over 14 snapshots.
-  localparam int CODE_BITS = 14;
+  // A degree-15 m-sequence gives every flop of every chain its own 15-bit code over 15 snapshots
+  // (32,767 codes; the chains hold 16,534 flops, more than the 16,383 of degree 14).
+  localparam int CODE_BITS = 15;
   localparam int CODE_PERIOD = (1 << CODE_BITS) - 1;
 
   logic core_clk = 1'b0;
@@ -79,12 +80,12 @@ module zdba_shift_tb;
     end
   end
 
-  // make the code stream (x^14 + x^13 + x^12 + x^2 + 1)
+  // make the code stream (x^15 + x^14 + 1)
   function automatic void make_code_stream();
     logic [CODE_BITS:1] state = '1;
     for (int step = 0; step < CODE_PERIOD; step++) begin
       code_stream[step] = state[CODE_BITS];
-      state = {state[CODE_BITS-1:1], state[14] ^ state[13] ^ state[12] ^ state[2]};
+      state = {state[CODE_BITS-1:1], state[15] ^ state[14]};
     end
   endfunction
 
