@@ -127,15 +127,17 @@ ci-flow: eco
 	python3 $(PROJECT_DIR)/scripts/check_route.py --summary $(FLOW_REPORTS)/5_5_eco_summary.txt \
 	  --drc $(FLOW_REPORTS)/5_5_eco_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
 
-# routed ECO: a hold round in the shift constraints, then a round in the layout constraints
-# for hold, slew, load and setup, each routed again where it changed the layout
+# routed ECO: hold rounds in the shift constraints, one corner each, then a round in the
+# layout constraints at both corners for hold, slew, load and setup, each routed again where
+# it changed the layout
 ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl)
 eco_round = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
-  ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3)
+  ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(if $(4),CORNERS=$(4))
 .PHONY: eco
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(ECO_FILES),$(FLOW_RESULTS)/5_5_eco.odb,\
-	  $(call eco_round,shift,5_route,5_4_eco_shift) && \
+	  $(call eco_round,shift,5_route,5_4_eco_shift_fast,fast) && \
+	  $(call eco_round,shift,5_4_eco_shift_fast,5_4_eco_shift,slow) && \
 	  $(call eco_round,layout,5_4_eco_shift,5_5_eco) && \
 	  $(call report,5_5_eco.odb,5_route.sdc,5_6_timing,extraction))
 
@@ -223,7 +225,8 @@ function:
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
 	  -j $(THREADS) --out $(BUILD)/signoff/function
 
-ci: function xcheck check-floorplan bumps early ci-flow check-layout scan-offsets equiv
+CI_LAYOUT_STEPS = xcheck check-floorplan bumps early ci-flow check-layout scan-offsets equiv
+ci: function $(CI_LAYOUT_STEPS)
 	@echo "ci: all steps passed"
 
 # the whole level from a clean checkout: layout to GDS with the ECO, the project's own checks,
@@ -231,8 +234,9 @@ ci: function xcheck check-floorplan bumps early ci-flow check-layout scan-offset
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options to both runs, e.g. --release --record for a release
 SIGNOFF_FLAGS ?=
-# Both variants run whatever the first one gives; the target fails if either does.
-signoff: ci clock-corners shift-sim capture-sim hold-classes handoff
+# Both variants run whatever the first one gives; the target fails if either does. CI's
+# partial sign-off run is left out, since both whole runs hold its checks.
+signoff: $(CI_LAYOUT_STEPS) clock-corners shift-sim capture-sim hold-classes handoff
 	cd $(PROJECT_DIR) && status=0; \
 	for variant in func shift; do \
 	  signoff run signoff/$(DESIGN_NAME).toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) \

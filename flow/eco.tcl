@@ -1,4 +1,8 @@
 # Routed ECO, one round for one set of constraints
+# A shift round loads one corner. Its port budgets count from the register nearest the mean
+# test clock arrival, and with both corners loaded that register was not the one that
+# sign-off finds at each corner, so the scan inputs of group 3 missed hold by up to 162 ps
+# in sign-off where the round read them met.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -31,7 +35,7 @@ if {$mode eq "layout"} {
 }
 
 proc report_modes {label} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
@@ -91,6 +95,35 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# give each scan input a port buffer where the stitching left the port net on a scan flop
+# Stitching connects each chain head to its scan_in net, and only hold repair puts a buffer
+# there; chain 0 got none. The buffer is kept like the scan_out port buffers.
+if {$mode eq "shift"} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set index [string map {\[ _ \] {}} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [expr {([$box xMin] + 2 * $dbu) / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name ${index}_port_buffer -net_name ${index}_port_buffer_net]
+    set_dont_touch $buffer
+    puts "port buffer added at [$bterm getName]"
+  }
+}
+
 # repair hold, and in the layout constraints slew, load and setup
 # The layout constraints time func and, with the group clocks aligned, capture. Shift is a
 # round of its own because its staggered clocks open other hold paths.
@@ -101,6 +134,14 @@ repair_timing -hold -hold_margin $margin -skip_size_down
 if {$mode eq "layout" && [worst_slack -max -corner slow] < 0} {
   repair_timing -setup -skip_buffer_removal -skip_pin_swap
 }
+# Hold and setup repair load nets that slew repair had left within limits: sign-off found
+# inputs at up to 0.38 ns against 0.32 after a round that ended here. Repair slew and load
+# again, and hold once more for what that sped up.
+if {$mode eq "layout"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -hold -hold_margin $margin -skip_size_down
+}
+puts "slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 report_modes "$mode after repair"
 
 # place the new and resized cells, the rest held where they are
@@ -151,4 +192,5 @@ foreach net $port_nets {
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_modes "$mode after the round"
+puts "after the round: slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
