@@ -356,3 +356,80 @@ The cases assume N = 6, an empty map and base = 0.
        says "the same channel, bank and row" and that a bonded span is
        forwarded into both channels.
      - ``+test=channels`` (either requests with the other channel full)
+
+Findings of closure
+===================
+
+These came from the closure runs on the layout, from global route to the
+routed ECO, and from the gate-level simulations of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Setup repair at global route times the layout constraints, which
+       align the group clocks, and removed the shift-only hold cells as idle
+       delay, so shift hold read -667 ps on a routed layout whose tree repair
+       had closed it.
+     - serious
+     - Global route keeps every buffer; only the routed ECO may resize or
+       remove one.
+     - sign-off slack (hold in shift), the flow's routed timing report
+   * - The ECO's shift round put hold cells of up to 660 ps on ``rpt_ready``
+       and the grant outputs, which broke their functional output budgets by
+       486 to 668 ps. A port register of group 0 launches about 1.5 stagger
+       steps before the mean test clock arrival that the shift budgets count
+       from, while the report and grant ports keep only 320 to 410 ps of their
+       functional cycle.
+     - serious
+     - Shift repair, in the flow and in the ECO, leaves the report, grant and
+       MPCP time port paths alone. Their shift hold stays open, with its
+       figure in the open items. Moving these port registers to the group
+       that their pins face is not built.
+     - sign-off slack (output hold in shift, open)
+   * - Repair kept 50 ps of hold at every SRAM input on top of the model's own
+       50 ps, which is flat at both slews, so 6,703 of 11,207 hold cells sat
+       at SRAM inputs.
+     - moderate
+     - 20 ps are kept there; sign-off derates the model's hold by 10%.
+     - ``make hold-classes`` (2,847 cells at SRAM inputs), sign-off slack
+   * - Placement removed 12 of the 16 ``scan_out`` port buffers that the
+       floorplan added.
+     - moderate
+     - The port buffers are kept untouched from the floorplan to the final
+       layout.
+     - sign-off electrical (port buffers)
+   * - An inclusive fence of the intake under the report pins gave group 0 an
+       L-shaped region, and its tree came out with 104 to 273 ps of skew at
+       SS whatever bound or root position was tried.
+     - moderate
+     - The fence is taken out; the groups follow the placement's x order.
+     - ``make clock-corners``, ``make check-layout`` (skew)
+   * - The fab side's test clock root takes ``scan_clk`` ahead of the trunk,
+       so in shift the 176 fab flops of group 0 are clocked about 200 ps
+       before the core flops of their group, and the clock report gives
+       group 0 211 ps of skew at SS in shift.
+     - minor
+     - None needed: the lockup latch between the fab and core segments of
+       chain 0 holds the last fab bit for half a cycle. The layout check
+       judges skew in func, where the two trees are apart by design.
+     - ``make clock-corners`` (shift rows), ``make shift-sim``
+   * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
+       than the 16,534 chained flops of the bonded-search netlist, so two
+       flops could not be told apart.
+     - minor
+     - A degree-15 code (32,767 codes) over 15 snapshots.
+     - ``make shift-sim`` (its own distinctness check failed on the 14-bit
+       code)
+   * - The two retiming flops of the scan enable have no reset, so they hold
+       unknown values until ``scan_clk`` has been clocked with ``scan_en``
+       low.
+     - minor
+     - The test setup in the integration notes gives ``scan_clk`` two cycles
+       with ``scan_en`` low, after ``scan_mode`` rises and before the first
+       load.
+     - ``make shift-sim`` (warm cycles), four-state reset check

@@ -288,6 +288,9 @@ Set the block up for test as follows:
    stay released.
 #. Drive ``scan_clk`` at 200 MHz (5.0 ns) and each input within 2.0 ns of
    its rising edge. ``core_clk`` and ``fab_clk`` are not used.
+#. Give ``scan_clk`` two cycles with ``scan_en`` low before the first load.
+   The two retiming flops of the scan enable have no reset, and these cycles
+   set the retimed enable and the stagger select to 0.
 
 ``scan_en`` is retimed inside the block. A non-scan flop takes it on the
 falling edge of ``scan_clk`` behind the longest stagger delay line and drives
