@@ -418,6 +418,22 @@ routed ECO, and from the gate-level simulations of the final netlist.
        chain 0 holds the last fab bit for half a cycle. The layout check
        judges skew in func, where the two trees are apart by design.
      - ``make clock-corners`` (shift rows), ``make shift-sim``
+   * - The port budgets in shift count from the register nearest the mean
+       test clock arrival. With both corners loaded, the ECO's shift round
+       chose another register than sign-off, which judges one corner at a
+       time, and the scan inputs of group 3 missed hold in sign-off by up to
+       162 ps where the round read them met. ``scan_in[0]`` also reached its
+       chain head with no port buffer.
+     - serious
+     - The ECO repairs shift hold in one session for each corner, and gives a
+       scan input without a buffer a kept port buffer.
+     - sign-off slack (hold in shift), sign-off electrical (port buffers)
+   * - Hold and setup repair in the ECO's last round loaded nets that slew
+       repair had left within limits, and three inputs reached 0.38 ns
+       against 0.32 ns.
+     - moderate
+     - Slew and load are repaired again after them, then hold once more.
+     - sign-off electrical (slew)
    * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
        than the 16,534 chained flops of the bonded-search netlist, so two
        flops could not be told apart.
