@@ -885,7 +885,9 @@ was an estimate before synthesis. At RTL freeze the outline was fixed from the
 frozen netlist's area at 62% starting utilization, which gave a core of
 440.208 x 108.000 um. The die adds 2.16 um on every side, the smallest height
 that is a whole number of rows and of M4 pitches, so it measures 444.528 x
-112.320 um. Later RTL changes keep that outline.
+112.320 um. Later RTL changes keep that outline. The bonded search start
+added 3,850 cells, which raises the starting utilization to 63.4%; the
+floorplan check allows up to 65% before the outline needs a new look.
 
 The floorplan script derives the region widths from the synthesized area of
 each unit. The LLID store takes its eight SRAMs and three pin channels, the west

@@ -22,6 +22,9 @@ HALO_UM = 5.0
 NARROW_UM = 10.0
 START_UTILIZATION = 0.62
 START_TOLERANCE = 0.005
+# With the outline frozen, later RTL changes raise the starting utilization; the bonded
+# search start added 3,850 cells (63.4%). A larger rise means the outline needs a new look.
+FROZEN_CEILING = 0.65
 PLACED_CEILING = 0.80
 GROUP_MARGIN_UM = 5.0
 STRAY_SHARE = 0.005
@@ -134,8 +137,15 @@ def main():
 
     # outline at the starting utilization, which repair may raise
     start = float(settings.get("FLOORPLAN_UTILIZATION", "nan"))
-    check.report("starting utilization", abs(start - START_UTILIZATION) <= START_TOLERANCE,
-                 f"{100 * start:.1f}% of cells and macros over the core, planned {100 * START_UTILIZATION:.0f}%")
+    if settings.get("FLOORPLAN_CORE"):
+        frozen = [float(value) for value in settings["FLOORPLAN_CORE"].split()]
+        same = abs(core[2] - core[0] - frozen[0]) < 1e-3 and abs(core[3] - core[1] - frozen[1]) < 1e-3
+        check.report("starting utilization", same and START_UTILIZATION - START_TOLERANCE <= start <= FROZEN_CEILING,
+                     f"{100 * start:.1f}% of cells and macros over the frozen core of {frozen[0]:.3f} x {frozen[1]:.3f} um "
+                     f"({'kept' if same else 'not kept'}), allowed {100 * START_UTILIZATION:.0f} to {100 * FROZEN_CEILING:.0f}%")
+    else:
+        check.report("starting utilization", abs(start - START_UTILIZATION) <= START_TOLERANCE,
+                     f"{100 * start:.1f}% of cells and macros over the core, planned {100 * START_UTILIZATION:.0f}%")
     used = sum(sizes[component["master"]][0] * sizes[component["master"]][1] for component in components.values()
                if not component["master"].startswith(("FILLER", "DECAP")))
     utilization = used / core_area
