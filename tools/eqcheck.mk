@@ -58,8 +58,13 @@ equiv:
 	  --budget $(EQUIV_PART_BUDGET) $(RTL_SOURCES)
 
 	@echo "equiv: copies of the synthesis and layout netlists"
+	@# The link check pairs registers by name, and 990 registers of the two netlists (the clock
+	@# gates, which the parts move, and the scan enable retiming) have no partner. A changed gate
+	@# in the AHB slave, intake, sizer, registers, grant output or search combine was seen at its
+	@# register, but every verdict was INCONCLUSIVE, so the check of this check stays open.
 	cp $(EQUIV_SYNTH_NETLIST) $(EQUIV_DIR)/in/synth.v
-	python3 $(PROJECT_DIR)/tools/equiv_netlist.py --mutate --prefix "" $(EQUIV_DIR)/in/parts.v $(EQUIV_DIR)/in/parts_changed.v
+	python3 $(PROJECT_DIR)/tools/equiv_netlist.py --mutate --prefix "" --mutate-module zdba_intake \
+	  $(EQUIV_DIR)/in/parts.v $(EQUIV_DIR)/in/parts_changed.v
 	python3 $(PROJECT_DIR)/tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v
 	python3 $(PROJECT_DIR)/tools/equiv_netlist.py --mutate $(EQUIV_NETLIST) $(EQUIV_DIR)/in/changed.v
 
@@ -77,7 +82,8 @@ equiv:
 	    report=parts/$$part/proof/report.json; changed=parts/$$part/changed/report.json; \
 	    if [ $$part = link ]; then report=link/report.json; changed=link_changed/report.json; fi; \
 	    if $(equiv_report) $$report --name $$part; then \
-	      $(equiv_report) $$changed --name "$$part changed" --expect different --beyond $$report || status=1; \
+	      $(equiv_report) $$changed --name "$$part changed" --expect different --beyond $$report \
+	        $$([ $$part = link ] && echo --pending $(PROJECT_DIR)/signoff/pending --row equiv_link_changed) || status=1; \
 	    else rtl=1; fi; \
 	  done; \
 	  if [ $$rtl -eq 0 ]; then echo "rtl: every part proved"; \

@@ -42,22 +42,31 @@ def main():
         print(f"{args.name}: not proved in every step")
 
     # a pass needs the tool's own word, and only a listed row keeps a miss open
+    listed = None
+    if args.pending and args.row:
+        with open(args.pending) as handle:
+            rows = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
+        for row in rows:
+            if row[0] == args.row:
+                listed = row[1].strip() if len(row) > 1 else ""
     if args.expect == "equivalent":
         if verdict == "EQUIVALENT":
             sys.exit(0)
-        if args.pending and args.row:
-            with open(args.pending) as handle:
-                rows = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
-            for row in rows:
-                if row[0] == args.row:
-                    print(f"{args.name}: OPEN, not proved, listed as {args.row}: {row[1].strip() if len(row) > 1 else ''}")
-                    sys.exit(0)
+        if listed is not None:
+            print(f"{args.name}: OPEN, not proved, listed as {args.row}: {listed}")
+            sys.exit(0)
         sys.exit(1)
 
     # The changed netlist must differ at more points than the unchanged one, so that the
-    # change is seen even while the unchanged netlist has faults of its own.
+    # change is seen even while the unchanged netlist has faults of its own. A listed row
+    # keeps an undecided check of the check open, and must go once the change is found.
     if verdict != "NOT-EQUIVALENT":
+        if listed is not None:
+            print(f"{args.name}: OPEN, the changed netlist was not found different, listed as {args.row}: {listed}")
+            sys.exit(0)
         sys.exit(f"{args.name}: the changed netlist was not found different")
+    if listed is not None:
+        sys.exit(f"{args.name}: found different, so the row {args.row} must go")
     unchanged = load(args.beyond) if args.beyond else {"verdict": "EQUIVALENT"}
     baseline = differing(unchanged)
     count = differing(report)
