@@ -138,6 +138,42 @@ the fix.
      - 0
      - 14,388
      - `power-grid-m9.rst`_
+   * - b18, no intake fence, group roots at the middle of each group
+     - after the tree's repair
+     - +2.4
+     - 0
+     - +31.8 / +14.6
+     - n/a
+     - n/a
+     - n/a
+     - `closure-floorplan-clock.rst`_
+   * - b21, b71ceac, routed ECO
+     - routed, ECO, extracted
+     - +9.3
+     - 0
+     - +5.7 / +12.6
+     - 11
+     - 0
+     - 14,902
+     - `closure-eco.rst`_
+   * - b22, 504c209, ECO shift rounds one corner each
+     - routed, ECO, extracted
+     - -0.5
+     - -0.0006
+     - +37.9 / +13.2
+     - 11
+     - 0
+     - 14,904
+     - `closure-eco.rst`_
+   * - b23, trial, shift rounds after the layout round
+     - routed, ECO, extracted
+     - -270.7
+     - -6.4
+     - +37.9 / +13.2
+     - 11
+     - 0
+     - n/a
+     - `closure-eco.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -153,3 +189,5 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _floorplan-regions.rst: floorplan-regions.rst
 .. _stagger-offsets.rst: stagger-offsets.rst
 .. _power-grid-m9.rst: power-grid-m9.rst
+.. _closure-floorplan-clock.rst: closure-floorplan-clock.rst
+.. _closure-eco.rst: closure-eco.rst
