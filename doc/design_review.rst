@@ -418,16 +418,18 @@ routed ECO, and from the gate-level simulations of the final netlist.
        chain 0 holds the last fab bit for half a cycle. The layout check
        judges skew in func, where the two trees are apart by design.
      - ``make clock-corners`` (shift rows), ``make shift-sim``
-   * - The port budgets in shift count from the register nearest the mean
-       test clock arrival. With both corners loaded, the ECO's shift round
-       chose another register than sign-off, which judges one corner at a
-       time, and the scan inputs of group 3 missed hold in sign-off by up to
-       162 ps where the round read them met. ``scan_in[0]`` also reached its
+   * - The ECO's shift rounds read the hold from ``scan_in[12]`` to
+       ``scan_in[15]`` into the group 3 chain heads as met (+72 to +236 ps),
+       while sign-off, and a fresh session on the same database with the
+       same constraints, read -104 to -180 ps. ``scan_in[0]`` also reached its
        chain head with no port buffer.
      - serious
-     - The ECO repairs shift hold in one session for each corner, and gives a
-       scan input without a buffer a kept port buffer.
-     - sign-off slack (hold in shift), sign-off electrical (port buffers)
+     - A scan input without a buffer gets a kept port buffer in the ECO. For
+       the hold, shift rounds with one corner loaded each and shift rounds
+       after the layout round were tried and read the paths met too; the
+       cause of the difference is not found and the item is open.
+     - sign-off slack (hold in shift, open), sign-off electrical (port
+       buffers)
    * - Hold and setup repair in the ECO's last round loaded nets that slew
        repair had left within limits, and three inputs reached 0.38 ns
        against 0.32 ns.

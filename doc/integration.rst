@@ -318,21 +318,22 @@ aligned ones, or the reverse. The capture constraints cover their hold, and
 capture has over 3 ns of setup slack, so they need no timing mode of their own.
 
 The step is meant to be about 250 ps at the typical corner, within 20%. The
-table gives the step measured at the group test roots of the layout of commit
-aa7cca8. The figures of the final layout will be in ``runs/``.
+table gives the step between the mean test clock arrivals of neighbouring
+groups on the layout of release 1.0 (``make clock-corners``). The steps grow
+from group to group; at TT they lie between 10% below and 15% above 250 ps.
 
-.. list-table:: Stagger step between groups, commit aa7cca8
+.. list-table:: Stagger step between groups, release 1.0 layout
    :header-rows: 1
    :widths: 30 70
 
    * - Corner
-     - Step (ps)
+     - Step (ps), groups 0-1, 1-2, 2-3
    * - SS
-     - 317 to 362
+     - 340, 382, 439
    * - TT
-     - 201 to 250
+     - 225, 257, 288
    * - FF
-     - 147 to 188
+     - 163, 188, 206
 
 Power and bumps
 ===============

@@ -831,7 +831,18 @@ Timing in the test modes is arranged as follows:
 * The layout flow times one constraint set with ``scan_mode`` and ``scan_en``
   free and the stagger select at 0. A scripted repair stage after the clock
   tree times the shift constraints and repairs what remains (chain heads, SE
-  tree, scan outputs).
+  tree, scan outputs). Global route keeps every buffer, so that setup repair
+  there does not take the shift-only hold cells out as idle delay.
+* The routed database goes through an ECO stage before the GDS. It repairs
+  shift hold in one session for each corner, gives a scan input without a
+  buffer a kept port buffer, and then repairs slew, load, hold and setup in
+  the layout constraints at both corners, with 10 ps more hold margin on the
+  registers behind functional inputs. Each round places only new and resized
+  cells and routes again the nets whose pins changed. Shift repair leaves the
+  report, grant and MPCP time port paths alone, because their registers launch
+  in group 0, up to 1.5 stagger steps before the mean test clock arrival that
+  the shift budgets count from, and hold cells there break their func
+  budgets; their output hold in shift is open.
 
 The SRAM clocks are the group's core clock root gated by the inverse of
 ``scan_mode`` through clock gates without a test enable, and their chip enables
