@@ -50,9 +50,18 @@ def replace_latches(text, cells, edits):
         print(f"equiv_netlist: lockup latch {name} ({kind}) read as a buffer, {len(loads)} scan input(s)")
 
 
-def change_gate(text, cells, prefix, edits):
+def change_gate(text, cells, prefix, edits, module=None):
+    # with a module, only a gate inside that module's text
+    span = (0, len(text))
+    if module:
+        found = {match.group(1): match.span() for match in MODULE.finditer(text)}
+        if module not in found:
+            sys.exit(f"equiv_netlist: no module {module}")
+        span = found[module]
     for old, new in SWAPS:
         for match, kind, name, pins in cells:
+            if not span[0] <= match.start() < span[1]:
+                continue
             if kind.startswith(old) and name.startswith(prefix):
                 body = text[match.start():match.end()].replace(kind, kind.replace(old, new, 1), 1)
                 edits.append((match.start(), match.end(), body))
@@ -82,6 +91,7 @@ def main():
     parser.add_argument("--module", action="append", default=[], help="write only these modules")
     parser.add_argument("--mutate", action="store_true", help="change one gate, for the check of the check")
     parser.add_argument("--prefix", default="\\u_intake.", help="name start of the gate that --mutate changes")
+    parser.add_argument("--mutate-module", help="module in which --mutate changes a gate")
     parser.add_argument("--swap", nargs=3, metavar=("INSTANCE", "PIN", "PIN"),
                         help="swap the nets of two pins instead of changing a gate")
     args = parser.parse_args()
@@ -99,7 +109,7 @@ def main():
     if args.swap:
         swap_pins(text, cells, *args.swap, edits)
     elif args.mutate:
-        change_gate(text, cells, args.prefix, edits)
+        change_gate(text, cells, args.prefix, edits, args.mutate_module)
 
     # write the copy
     for start, end, replacement in sorted(edits, reverse=True):
