@@ -232,7 +232,8 @@ ci: function $(CI_LAYOUT_STEPS)
 # the whole level from a clean checkout: layout to GDS with the ECO, the project's own checks,
 # the hand-off views, and sign-off in both power variants
 .PHONY: signoff
-# SIGNOFF_FLAGS passes options to both runs, e.g. --release --record for a release
+# SIGNOFF_FLAGS passes options to both runs: --record writes their figures to runs/signoff.csv, and
+# --release, in a run of its own after that, compares them with the record and fails on open items
 SIGNOFF_FLAGS ?=
 # Both variants run whatever the first one gives; the target fails if either does. CI's
 # partial sign-off run is left out, since both whole runs hold its checks.
