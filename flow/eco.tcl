@@ -146,20 +146,20 @@ report_modes "$mode after repair"
 
 # place the new and resized cells, the rest held where they are
 # Cells of the fenced units stay free, so that a resized cell finds room inside its fence.
-set held 0
+# Only the cells locked here are freed again: taps and other cells that the floorplan fixed
+# stay fixed. Freeing every locked cell had let a later round move 328 taps inside the fences.
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    incr held
+    lappend held $inst
   }
 }
-puts "cells held in place: $held"
+puts "cells held in place: [llength $held]"
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
