@@ -14,10 +14,10 @@ abstract, SS and FF timing models, netlists, SPEF and the constraints of each
 mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
-The block is not signed off yet. Figures marked as taken at commit aa7cca8
-come from the committed records of the whole sign-off run on that layout.
-Later layouts replace them, and for the final figures see
-``runs/signoff.csv``.
+The block is not signed off: release 1.0 (commit 433ff91) has open sign-off
+items, which the README lists. Figures marked as release 1.0 come from the
+whole sign-off run of its functional variant and from the project's checks of
+its layout, as the run record "Release 1.0" gives them.
 
 Pins and budgets
 ================
@@ -384,41 +384,36 @@ drop scales with current. Your chip drop budget must leave that 3% for the
 block. Its measured drop at 1.25 times peak power is the share of the chip's
 budget that the block takes.
 
-.. list-table:: Static IR drop (estimates, see below)
+.. list-table:: Static IR drop, release 1.0 (estimates, see below)
    :header-rows: 1
-   :widths: 18 12 22 18 30
+   :widths: 22 26 26 26
 
    * - Variant, rail
-     - Power
-     - Drop, commit aa7cca8
+     - Drop at workload power
      - At 1.25 x power
-     - Final
+     - Share of the 3% limit
    * - func, VDD
-     - 168 mW
-     - 19.4 mV, 2.77%
-     - 3.46%
-     - figure from the final sign-off run, see ``runs/signoff.csv``
+     - 14.3 mV, 2.05%
+     - 2.56%
+     - 85%
    * - func, VSS
-     - 168 mW
-     - 15.2 mV, 2.17%
-     - 2.71%
-     - figure from the final sign-off run, see ``runs/signoff.csv``
-   * - shift, VDD
-     - 59 mW
-     - 6.2 mV, 0.89%
-     - 1.11%
-     - figure from the final sign-off run, see ``runs/signoff.csv``
-   * - shift, VSS
-     - 59 mW
-     - 4.9 mV, 0.70%
-     - 0.88%
-     - figure from the final sign-off run, see ``runs/signoff.csv``
+     - 11.4 mV, 1.64%
+     - 2.05%
+     - 68%
+   * - shift, VDD (61.9 mW)
+     - 4.59 mV, 0.66%
+     - 0.82%
+     - 27%
+   * - shift, VSS (61.9 mW)
+     - 3.68 mV, 0.53%
+     - 0.66%
+     - 22%
 
 The functional power is that of the full-load window of the testbench's
 workload run, and the shift power that of a checkerboard that toggles all
-scan flops each cycle. The VDD drop of the functional variant is over its
-limit at aa7cca8 and is an open item of sign-off. The worst point lies at
-timeline SRAM bank 3 of channel 1. The drop maps of both variants are part of
+scan flops each cycle. Both variants pass their 2.4% bar on the release 1.0 layout. The worst
+points lie at timeline SRAM bank 3 of channel 1 (VDD) and bank 7 of channel 0
+(VSS, shift). The drop maps of both variants are part of
 the hand-off (``ir_*.csv`` and ``ir_*.png``).
 
 SRAM models
