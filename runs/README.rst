@@ -174,6 +174,15 @@ the fix.
      - 0
      - n/a
      - `closure-eco.rst`_
+   * - 433ff91, release 1.0, sign-off func
+     - routed, ECO, sign-off extraction
+     - +21.3
+     - 0
+     - +37.6 / +12.5 (func), -302 (shift)
+     - 11
+     - 0
+     - 14,904
+     - `release-1.0.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -191,3 +200,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _power-grid-m9.rst: power-grid-m9.rst
 .. _closure-floorplan-clock.rst: closure-floorplan-clock.rst
 .. _closure-eco.rst: closure-eco.rst
+.. _release-1.0.rst: release-1.0.rst
