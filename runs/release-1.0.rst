@@ -32,7 +32,8 @@ Verdicts
 
 * Functional variant, whole run with ``--record``: SIGNOFF FAIL. The
   placement check failed (taps) and is not on the pending list that the run
-  read; slack and electrical are OPEN under their rows. Its gate-level
+  read, and so did the clocks check (clock slew at the retiming flops, a row
+  added after the run began); slack and electrical are OPEN under their rows. Its gate-level
   simulation, DRC, mutant and the remaining checks had not reported when this
   record was written, and the figures of ``runs/signoff.csv`` are written only
   at the end of the run, so they are not updated from it.
