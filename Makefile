@@ -42,8 +42,8 @@ FLOW_WORK = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base
 FLOORPLAN_FILES = $(addprefix $(PROJECT_DIR)/flow/,config.mk layer_rc.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_FILES = $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl report_timing.tcl)
-CTS_FILES = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl shift_repair.tcl port_paths.tcl) \
+PLACE_FILES = $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl report_timing.tcl parasitics.tcl)
+CTS_FILES = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl clock_balance.tcl shift_repair.tcl port_paths.tcl) \
   $(PROJECT_DIR)/constraints/zastrugi_dba_shift.sdc
 GRT_FILES = $(addprefix $(PROJECT_DIR)/flow/,route.mk grt_pre.tcl grt_post.tcl)
 # The flow copies its SDC into its results folder, so it is given one line that sources the
@@ -127,10 +127,11 @@ ci-flow: eco
 	python3 $(PROJECT_DIR)/scripts/check_route.py --summary $(FLOW_REPORTS)/5_5_eco_summary.txt \
 	  --drc $(FLOW_REPORTS)/5_5_eco_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
 
-# routed ECO: hold rounds in the shift constraints, one corner each, then a round in the
+# routed ECO: hold rounds in the shift constraints, one corner each, then two rounds in the
 # layout constraints at both corners for hold, slew, load and setup, each routed again where
 # it changed the layout
-ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl)
+# The second layout round starts from the extracted wires of the cells that the first one added.
+ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl parasitics.tcl)
 eco_round = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
   ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(if $(4),CORNERS=$(4))
 .PHONY: eco
@@ -138,7 +139,8 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route $(ECO_FILES),$(FLOW_RESULTS)/5_5_eco.odb,\
 	  $(call eco_round,shift,5_route,5_4_eco_shift_fast,fast) && \
 	  $(call eco_round,shift,5_4_eco_shift_fast,5_4_eco_shift,slow) && \
-	  $(call eco_round,layout,5_4_eco_shift,5_5_eco) && \
+	  $(call eco_round,layout,5_4_eco_shift,5_5_eco_first) && \
+	  $(call eco_round,layout,5_5_eco_first,5_5_eco) && \
 	  $(call report,5_5_eco.odb,5_route.sdc,5_6_timing,extraction))
 
 # final database and GDS from the ECO's database

@@ -807,9 +807,16 @@ builder then builds only the trees below the roots.
 behind group 3's delay line, which is the latest copy whatever the stagger
 select. A second such flop samples ``scan_en`` ANDed with ``scan_mode`` and
 gives the stagger select. Both are 1 through shift and 0 through capture, and
-they change only while every copy of ``scan_clk`` is low. The SE pin of every
-flop and clock gate gets the retimed enable ANDed with ``scan_mode``, which is
-0 in func.
+they change only while every copy of ``scan_clk`` is low. The two flops take
+their clock from a BUFx4 of their own behind the line, so that the line's last
+stage drives only that buffer and the group 3 root. The SE pin of every flop
+and clock gate gets the retimed enable ANDed with ``scan_mode``, which is 0 in
+func. ``scan_en`` ANDed with ``scan_mode``, taken from the pins, holds every
+functional output at 0 while the chains shift (see the interface
+specification, section Ports). The retimed select would release them about
+3.7 ns after the ``scan_clk`` edge at SS in the last load cycle, later than the
+3.3 ns at which the 2.0 ns budget lets the tester strobe them, while the pins
+release them by about 2.9 ns.
 
 Timing in the test modes is arranged as follows:
 
@@ -823,8 +830,16 @@ Timing in the test modes is arranged as follows:
 * Registers at ports and chain heads and tails are clocked apart from the
   mean arrival by design, since they lie in all four groups. They are listed
   as offsets, generated from the routed netlist with the group of each
-  register's clock root, and the hold from ``scan_in`` to the later groups'
-  heads is closed with delay cells.
+  register's clock root.
+* The shift budgets count from one register near the mean test clock, which
+  lies between groups 1 and 2 and moves by up to half a step with the choice
+  of that register. The ports therefore do not rely on it. The ``scan_in`` of
+  a group g chain passes 4g HB4xp67 cells beside its head, a copy of the
+  group's stagger line, and each tail passes 4(3 - g) such cells beside its
+  scan_out gate. Every chain then takes and gives data as group 3 does, at
+  every corner. The functional outputs are held at 0 in shift, so their paths
+  from early groups are not timed there, and the functional inputs reach only
+  D and enable pins, which shift does not time.
 * The cycles between shift and capture launch on one kind of edge and capture
   on the other. Their hold is that of the mode of the capturing edge, and
   capture has more than 3 ns of setup slack, so they need no mode of their own.
@@ -838,11 +853,12 @@ Timing in the test modes is arranged as follows:
   buffer a kept port buffer, and then repairs slew, load, hold and setup in
   the layout constraints at both corners, with 10 ps more hold margin on the
   registers behind functional inputs. Each round places only new and resized
-  cells and routes again the nets whose pins changed. Shift repair leaves the
-  report, grant and MPCP time port paths alone, because their registers launch
-  in group 0, up to 1.5 stagger steps before the mean test clock arrival that
-  the shift budgets count from, and hold cells there break their func
-  budgets; their output hold in shift is open.
+  cells and routes again the nets whose pins changed. Every round times the
+  wires as extracted, and reads its constraints after the extraction, so that
+  the port budgets take their reference register from the routed clock tree.
+  A second layout round starts from the extraction of the first one's cells.
+  Shift repair leaves the report, grant and MPCP time port paths alone,
+  because hold cells there would break their func budgets.
 
 The SRAM clocks are the group's core clock root gated by the inverse of
 ``scan_mode`` through clock gates without a test enable, and their chip enables

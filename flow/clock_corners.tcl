@@ -7,7 +7,8 @@ foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] parasitics.tcl]
+read_routed_parasitics $::env(RESULTS_DIR)/clock_${mode}_$corner.spef {}
 read_sdc $::env(PROJECT_DIR)/constraints/zastrugi_dba_$mode.sdc
 set_propagated_clock [all_clocks]
 set clock_name [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]

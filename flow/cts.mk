@@ -19,6 +19,14 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_TRUNK_WEST_LEAD = 0
 export CLOCK_TRUNK_EAST_RELAYS = 0
 
+# balance of the group roots after the tree (clock_balance.tcl): buffer, tolerance in ps
+# before the first buffer, most buffers a root input, and the sizes tried for the last one
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 5
+export CLOCK_BALANCE_MAX = 8
+export CLOCK_BALANCE_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+
 # register clock gates (cts_pre.tcl): widest spread of loads in um that a gate drives alone
 export CLOCK_GATE_SPAN = 40
 export CLOCK_GATE_LOADS = 12

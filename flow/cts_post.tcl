@@ -7,8 +7,11 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# report the tree
+# balance the group roots, then report the tree
 set ::env(CLOCK_REPORT) 4_1_cts
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::env(CLOCK_REPORT) 4_1_cts_balanced
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # widen the hold window at the SRAM pins

@@ -173,6 +173,28 @@ proc along {from to length first} {
   return [list [expr {$x0 + $x_step * ($length - $leg)}] $y1]
 }
 
+# put the retiming flops' clock buffer beside the end of the longest stagger line
+# Placed by the flops, it left the line's last HB4xp67 driving 50 um of wire to them, with
+# 132 ps of clock slew.
+set retime_buffer NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset[./]u_retime_clock[./]u_buf$} [$inst getName]]} {
+    set retime_buffer $inst
+  }
+}
+if {$retime_buffer eq "NULL"} {
+  error "no clock buffer of the retiming flops"
+}
+set line_end NULL
+foreach iterm [[[$retime_buffer findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set line_end [$iterm getInst]
+  }
+}
+$retime_buffer setLocation {*}[$line_end getLocation]
+$retime_buffer setPlacementStatus PLACED
+puts "retiming clock buffer placed beside [$line_end getName]"
+
 # find the group roots and their clock inputs
 # Each root mux passes core_clk on B1 and its group's test clock on A1.
 set roots {}

@@ -5,17 +5,34 @@
 # in sign-off where the round read them met.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
+set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
 
-# load the routed layout with this round's constraints against the built tree
-# OpenSTA adds a second SDC to the first, so each set of constraints gets a round of its own.
-set ::clock_tree_built 1
+# load the routed layout and its extracted wires, then this round's constraints
+# The port budgets take their reference register from the clock arrivals at the time the
+# constraints are read, so they are read once the wires are annotated. OpenSTA adds a second
+# SDC to the first, so each set of constraints gets a round of its own.
 set mode $::env(ECO_MODE)
 set wrapper [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc w]
 puts $wrapper "source [dict get [dict create shift $::env(SHIFT_SDC) layout $::env(LAYOUT_SDC)] $mode]"
 close $wrapper
-load_design $::env(ECO_INPUT).odb $::env(ECO_OUTPUT).sdc
+set empty [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_load.sdc w]
+close $empty
+load_design $::env(ECO_INPUT).odb $::env(ECO_OUTPUT)_load.sdc
 set block [ord::get_db_block]
+
+# bar the cells that the flow's own steps bar
+# Loading a saved step does not do it, and slew repair here had strung HB1xp67 delay cells
+# on a long net of the intake and cost setup 131 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
+read_routed_parasitics $spef $::env(CORNERS)
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 set_propagated_clock [all_clocks]
+
+# read the wires again, since a load that the constraints set after them is not timed
+read_routed_parasitics $spef $::env(CORNERS)
 if {$mode eq "layout"} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
   set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
@@ -82,8 +99,6 @@ if {$mode eq "shift"} {
   set port_nets [keep_port_paths $::env(SHIFT_KEPT_PORTS)]
 }
 
-# read the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_modes "$mode before the round"
 set before [net_records $block]
 set masters [dict create]
@@ -124,22 +139,46 @@ if {$mode eq "shift"} {
   }
 }
 
+# balance the group roots on the routed clock wires
+# The tree was balanced on estimated wires, and routing moved the group means up to 26 ps
+# apart again, which asked for about 1,000 hold cells between the groups.
+if {$mode eq "layout"} {
+  set roots {}
+  foreach inst $kept {
+    if {[regexp {^u_clock_reset[./]u_core_root_\d+[./]u_mux$} [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend roots $inst
+    }
+  }
+  set ::env(CLOCK_REPORT) $::env(ECO_OUTPUT)_routed
+  source [file join [file dirname [info script]] clock_report.tcl]
+  set ::clock_balance_label $::env(ECO_OUTPUT)
+  set ::env(CLOCK_BALANCE_TOLERANCE) $::env(ECO_CLOCK_BALANCE_TOLERANCE)
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  foreach inst $roots {
+    $inst setDoNotTouch 1
+  }
+}
+
 # repair hold, and in the layout constraints slew, load and setup
 # The layout constraints time func and, with the group clocks aligned, capture. Shift is a
 # round of its own because its staggered clocks open other hold paths.
+# Hold repair pads only ends that miss the margin: padding the ends that met it narrowly
+# took 72 cells in one round and setup at SS from -11 to -140 ps.
 if {$mode eq "layout"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
-repair_timing -hold -hold_margin $margin -skip_size_down
-if {$mode eq "layout" && [worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -skip_buffer_removal -skip_pin_swap
-}
-# Hold and setup repair load nets that slew repair had left within limits: sign-off found
-# inputs at up to 0.38 ns against 0.32 after a round that ended here. Repair slew and load
-# again, and hold once more for what that sped up.
+repair_timing -hold -hold_margin $margin -skip_size_down -hold_missed_only
+
+# Hold repair loads nets that slew repair had left within limits: sign-off found inputs at up
+# to 0.38 ns against 0.32 after a round that ended there. Repair slew and load again, hold
+# once more for what that sped up, and setup last.
 if {$mode eq "layout"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -hold -hold_margin $margin -skip_size_down
+  repair_timing -hold -hold_margin $margin -skip_size_down -hold_missed_only
+  if {[worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -skip_buffer_removal -skip_pin_swap
+  }
 }
 puts "slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 report_modes "$mode after repair"
@@ -190,7 +229,7 @@ foreach inst $kept {
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics $spef $::env(CORNERS)
 report_modes "$mode after the round"
 puts "after the round: slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -4,8 +4,8 @@
 # budgets count from, and one of a late group captures after it, by up to 1.5 stagger steps
 # (about 550 ps at SS). The report and grant ports and the MPCP time keep 320 to 410 ps of
 # their 909 ps cycle for the neighbour in func, so hold cells of that size on their paths break
-# func setup. Their nets are kept from shift repair, and what remains of their shift hold is
-# listed as open.
+# func setup. Their outputs are held low in shift and their inputs reach only D pins, which
+# shift does not time, so their nets are kept from shift repair.
 proc keep_port_paths {patterns} {
   set block [ord::get_db_block]
   set kept {}

@@ -1,6 +1,7 @@
 # Timing of a saved step
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 load_design $::env(TIMING_DB) $::env(TIMING_SDC)
 set stem [file rootname $::env(TIMING_DB)]
 set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
@@ -10,7 +11,7 @@ if {$parasitics ne "placement"} {
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+  extraction { read_routed_parasitics $::env(RESULTS_DIR)/${stem}.spef $::env(CORNERS) }
 }
 set summary [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
 puts $summary "stage $stem"

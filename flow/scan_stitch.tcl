@@ -287,9 +287,42 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 puts $handoff "  \],\n  \"chains\": \["
 
+# stages of each group's stagger line, and its cell
+set line_stages [dict create 0 0]
+set line_master NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset[./]u_delay_(\d+)[./]} [$inst getName] -> group]} {
+    dict incr line_stages $group
+    set line_master [$inst getMaster]
+  }
+}
+if {[dict size $line_stages] != $group_count || $line_master eq "NULL"} {
+  error "expected stagger lines for groups 1 to [expr {$group_count - 1}], found [dict keys $line_stages]"
+}
+
+# delay line of kept cells on a net, its cells placed at a point; returns the net it drives
+proc scan_delay_line {block master from_net stages name location} {
+  set net $from_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set cell [odb::dbInst_create $block $master ${name}_$stage]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${stage}_y]
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+  }
+  return $net
+}
+
 # stitch each chain from its scan_in port to the input of its scan_out gate
+# The scan_in of group g passes a copy of the group's stagger line beside its head, and a
+# tail passes the rest of the longest line beside its scan_out gate. Every chain then takes
+# data and gives it out as group 3 does, whatever the corner, and the port budgets in shift,
+# which count from one register near the mean test clock, need no hold cells.
 set lockups 0
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set last_group [expr {$group_count - 1}]
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
   set group [expr {$index / $per_group}]
@@ -300,7 +333,8 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
 
   # walk the chain
-  set previous_net [$head_port getNet]
+  set previous_net [scan_delay_line $block $line_master [$head_port getNet] [dict get $line_stages $group] \
+    scan_in_delay_$index [[lindex $chain 0 0] getLocation]]
   set previous_fabric 0
   set names {}
   foreach flop $chain {
@@ -335,6 +369,8 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   if {$gate eq "NULL"} {
     error "no gate drives scan_out\[$index\]"
   }
+  set previous_net [scan_delay_line $block $line_master $previous_net \
+    [expr {[dict get $line_stages $last_group] - [dict get $line_stages $group]}] scan_out_delay_$index [$gate getLocation]]
   set tie_net NULL
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {

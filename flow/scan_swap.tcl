@@ -122,12 +122,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "Scan outputs buffered: $buffered"
 
-# keep the stagger delay lines
+# keep the stagger delay lines and the retiming flops' clock buffer
 # Their hold buffers are on the dont-use list, so repair removed all 24 and the group
 # test clocks lost their stagger.
 set kept_delays 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_reset[./]u_delay_\d+[./]} [$inst getName]]} {
+  if {[regexp {^u_clock_reset[./](u_delay_\d+|u_retime_clock)[./]} [$inst getName]]} {
     $inst setDoNotTouch 1
     incr kept_delays
   }

@@ -9,6 +9,9 @@ set wrapper [open $::env(RESULTS_DIR)/4_2_shift.sdc w]
 puts $wrapper "source $::env(SHIFT_SDC)"
 close $wrapper
 load_design 4_1_cts.odb 4_2_shift.sdc
+
+# bar the cells that the flow's own steps bar, which loading a saved step does not do
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
