@@ -5,6 +5,7 @@
     "rtl/zdba_icg.sv",
     "rtl/zdba_clock_mux.sv",
     "rtl/zdba_delay_line.sv",
+    "rtl/zdba_clock_buffer.sv",
     "rtl/zdba_sync2.sv",
     "rtl/zdba_scan_out_gate.sv",
     "rtl/zdba_sram_128x64.sv",

@@ -13,12 +13,26 @@ Times are in 16 ns time quanta (TQ) unless a unit is given.
 Ports
 =====
 
-Every output is driven from a flop, ``scan_out`` aside. Every input is
+Every output is driven from a flop through at most the gate of the shift hold
+below, ``scan_out`` aside. Every input is
 registered before use, except ``gnt_ready``, which feeds the grant FIFO, and
 ``rpt_valid`` and ``rpt_data``, which enter the report skid buffer. The budget
 is the delay outside the block, counted from the mean clock arrival at the
 registers. In shift and capture every port is held to 2.0 ns against
 ``scan_clk``. Every port is timed with a BUFx4 driver and a 10 fF load.
+
+While ``scan_mode`` and ``scan_en`` are both 1, the functional outputs
+(``rpt_ready``, ``gnt_valid``, ``gnt_data``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata``) are held at 0. The hold follows the two pins through gates
+alone, about 0.4 ns at SS, so with ``scan_en`` inside its 2.0 ns budget the
+outputs show their flops again about 2.9 ns after the ``scan_clk`` edge of the
+last load cycle, before the 3.3 ns at which their own budget lets you strobe
+them. In capture they show their flops. Note that the ports read 0 from the
+moment ``scan_en`` rises, one edge before SE reaches the flops, and show the
+flops again from the moment it falls, while SE is still 1. The hold is needed because
+the stagger launches group 0 up to 1.5 steps ahead of the mean test clock that
+the port budgets count from, and the functional budgets leave no room for hold
+delay.
 
 .. list-table::
    :header-rows: 1

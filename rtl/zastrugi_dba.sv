@@ -42,6 +42,7 @@ module zastrugi_dba #(
   logic core_rst_n_sync;
   logic fab_rst_n_sync;
   logic se;
+  logic shift_hold;
 
   zdba_clock_reset u_clock_reset (
     .core_clk        (core_clk),
@@ -55,8 +56,17 @@ module zastrugi_dba #(
     .fab_clk_root    (fab_clk_root),
     .core_rst_n_sync (core_rst_n_sync),
     .fab_rst_n_sync  (fab_rst_n_sync),
-    .se              (se)
+    .se              (se),
+    .shift_hold      (shift_hold)
   );
+
+  // functional outputs of the units, held low at the ports while the chains shift
+  logic rpt_ready_unit;
+  logic gnt_valid_unit;
+  logic [127:0] gnt_data_unit;
+  logic ahb_hreadyout_unit;
+  logic ahb_hresp_unit;
+  logic [31:0] ahb_hrdata_unit;
 
   // fabric side and crossing
   logic fab_req_valid;
@@ -88,9 +98,9 @@ module zastrugi_dba #(
     .ahb_hsize       (ahb_hsize),
     .ahb_hwdata      (ahb_hwdata),
     .ahb_hready      (ahb_hready),
-    .ahb_hreadyout   (ahb_hreadyout),
-    .ahb_hresp       (ahb_hresp),
-    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout_unit),
+    .ahb_hresp       (ahb_hresp_unit),
+    .ahb_hrdata      (ahb_hrdata_unit),
     .req_valid       (fab_req_valid),
     .req_write       (fab_req_write),
     .req_addr        (fab_req_addr),
@@ -224,7 +234,7 @@ module zastrugi_dba #(
     .rst_n           (core_rst_n_sync),
     .scan_mode       (scan_mode),
     .rpt_valid       (rpt_valid),
-    .rpt_ready       (rpt_ready),
+    .rpt_ready       (rpt_ready_unit),
     .rpt_data        (rpt_data),
     .now_time        (now_time),
     .sched_enable    (sched_enable),
@@ -331,11 +341,21 @@ module zastrugi_dba #(
     .res_valid  (res_valid),
     .res        (res),
     .grant_free (grant_free),
-    .gnt_valid  (gnt_valid),
+    .gnt_valid  (gnt_valid_unit),
     .gnt_ready  (gnt_ready),
-    .gnt_data   (gnt_data),
+    .gnt_data   (gnt_data_unit),
     .cnt_grant  (cnt_grant)
   );
+
+  // Hold the functional outputs low while the chains shift. The stagger launches group 0 up to
+  // 1.5 steps ahead of the mean test clock that the port budgets count from, and the ports'
+  // functional budgets leave no room for hold delay.
+  assign rpt_ready = rpt_ready_unit & ~shift_hold;
+  assign gnt_valid = gnt_valid_unit & ~shift_hold;
+  assign gnt_data = gnt_data_unit & {128{~shift_hold}};
+  assign ahb_hreadyout = ahb_hreadyout_unit & ~shift_hold;
+  assign ahb_hresp = ahb_hresp_unit & ~shift_hold;
+  assign ahb_hrdata = ahb_hrdata_unit & {32{~shift_hold}};
 
   // scan chain tails; the layout stitches the chains and drives these gates
   genvar chain;

@@ -11,7 +11,8 @@ module zdba_clock_reset (
   output logic       fab_clk_root,
   output logic       core_rst_n_sync,
   output logic       fab_rst_n_sync,
-  output logic       se
+  output logic       se,
+  output logic       shift_hold
 );
 
   // Four HB4xp67 stages give about 260 ps at the typical corner
@@ -19,6 +20,7 @@ module zdba_clock_reset (
 
   logic [3:0] scan_clk_delayed;
   logic [3:0] test_clk;
+  logic retime_clk;
   logic scan_en_n;
   logic scan_en_retimed;
   logic stagger_sel_n;
@@ -55,10 +57,17 @@ module zdba_clock_reset (
   // switches a mux onto a delayed copy that is still high.
   assign scan_en_n = ~scan_en;
 
+  // Drive the two retiming flops from a buffer of their own, so the last stage of the line
+  // only drives the group 3 root and this buffer
+  zdba_clock_buffer u_retime_clock (
+    .a(scan_clk_delayed[3]),
+    .y(retime_clk)
+  );
+
   DFFLQNx1_ASAP7_75t_R u_scan_en_retime (
     .QN(scan_en_retimed),
     .D(scan_en_n),
-    .CLK(scan_clk_delayed[3])
+    .CLK(retime_clk)
   );
 
   // Sample scan_en AND scan_mode, so the select equals the retimed enable in the test modes (1 in shift, 0 in capture)
@@ -67,11 +76,15 @@ module zdba_clock_reset (
   DFFLQNx1_ASAP7_75t_R u_stagger_retime (
     .QN(stagger_sel),
     .D(stagger_sel_n),
-    .CLK(scan_clk_delayed[3])
+    .CLK(retime_clk)
   );
 
   // Gate the enable with scan_mode, so it is 0 in func even while scan_clk is stopped
   assign se = scan_en_retimed & scan_mode;
+
+  // Hold the functional outputs from the pins, not the retimed select, so that they are
+  // released within the last load cycle, before the capture edge
+  assign shift_hold = scan_en & scan_mode;
 
   // test clocks by group
   zdba_clock_mux u_test_root_0 (

@@ -55,6 +55,16 @@ package zdba_bench;
     logic aborted;
   } ahb_result_t;
 
+  // outputs held at 0 in shift
+  typedef struct packed {
+    logic rpt_ready;
+    logic gnt_valid;
+    logic [127:0] gnt_data;
+    logic ahb_hreadyout;
+    logic ahb_hresp;
+    logic [31:0] ahb_hrdata;
+  } held_outputs_t;
+
   typedef struct packed {
     logic write;
     logic [15:0] address;
@@ -2011,6 +2021,21 @@ package zdba_bench;
     localparam real STAGGER_NS = 0.25;
     localparam real STAGGER_TOLERANCE = 0.2;
 
+    // The output hold is gated straight from scan_en, and gates have no delay in simulation.
+    localparam real HOLD_GATES_NS = 0.1;
+
+    // group 3 falling edge window
+    localparam real HOLD_SE_EARLY_NS = 3 * STAGGER_NS * (1.0 - STAGGER_TOLERANCE);
+    localparam real HOLD_SE_LATE_NS = 3 * STAGGER_NS * (1.0 + STAGGER_TOLERANCE);
+
+    // unused profile, rate all ones
+    localparam int ONES_PROFILE = 31;
+
+    // Start time and report timestamp of the first grant held in shift. The second grant uses the inverted bits.
+    localparam logic [31:0] HOLD_TIME = 32'h5554_0000;
+    localparam logic [31:0] HOLD_TIMESTAMP = 32'h5A3C_96E1;
+    localparam int HOLD_RTT = 16'h0F3F;
+
     // longer than every chain, so the checkerboard reaches each scan_out
     localparam int FLUSH_CYCLES = 1088;
     localparam int FLUSH_CHECKED = 64;
@@ -2107,12 +2132,18 @@ package zdba_bench;
 
     // a grant that waits at the port with gnt_ready low, on channel 0 with no RTT
     task hold_grant(output logic [31:0] arrival);
+      hold_grant_of(100, 0, 0, 10, 0, pins.mpcp_time, arrival);
+    endtask
+
+    // hold a chosen grant at the port
+    task hold_grant_of(input int llid, input int mode, input int rtt, input int unsigned bytes, input int assured,
+                       input logic [31:0] timestamp, output logic [31:0] arrival);
       int waited;
       write_profile(5, 0, 0, 20'hFFFFF, 0);
-      setup_llid(100, 0, 5, 0);
-      set_credits(100, 100000, 0, 0);
+      setup_llid(llid, mode, 5, rtt);
+      set_credits(llid, bytes > 100000 ? int'(bytes) : 100000, assured, 0);
       set_ready_mode(READY_OFF);
-      send_bytes(100, 10, pins.mpcp_time);
+      send_bytes(llid, bytes, timestamp);
       waited = 0;
       while (pins.gnt_valid !== 1'b1 && waited < 200) begin
         core_step();
@@ -2158,35 +2189,280 @@ package zdba_bench;
       end
     endfunction
 
-    // Raise scan_en offset_ns after a rising edge of scan_clk, and count the rising edges until the
-    // read-data clock gate of the AHB slave, opened by SE, loads the status word into ahb_hrdata.
-    task se_load_edges(input real offset_ns, output int edges);
+    // ------------------------------------------------------------------
+    // output hold in shift
+
+    // output bits seen held from 1
+    held_outputs_t hold_ones = '0;
+
+    function held_outputs_t port_outputs();
+      held_outputs_t value;
+      value.rpt_ready = pins.rpt_ready;
+      value.gnt_valid = pins.gnt_valid;
+      value.gnt_data = pins.gnt_data;
+      value.ahb_hreadyout = pins.ahb_hreadyout;
+      value.ahb_hresp = pins.ahb_hresp;
+      value.ahb_hrdata = pins.ahb_hrdata;
+      return value;
+    endfunction
+
+    function string outputs_text(input held_outputs_t value);
+      return $sformatf("rpt_ready %b gnt_valid %b gnt_data %h ahb_hreadyout %b ahb_hresp %b ahb_hrdata %h", value.rpt_ready,
+                       value.gnt_valid, value.gnt_data, value.ahb_hreadyout, value.ahb_hresp, value.ahb_hrdata);
+    endfunction
+
+    function void check_held(input string what);
+      held_outputs_t value;
+      value = port_outputs();
+      if (value !== '0) fail($sformatf("%s, outputs not held at 0 (%s)", what, outputs_text(value)));
+    endfunction
+
+    // Poll the hold every 0.25 ns over the given number of shift edges, and return 0.5 ns after the last edge.
+    // Only the first failure is reported.
+    task watch_held(input string what, input int edges);
+      bit failed;
+      failed = 0;
+      for (int count = 1; count <= edges; count++) begin
+        @(posedge pins.scan_clk);
+        for (int k = 0; k < ((count == edges) ? 1 : 19); k++) begin
+          #0.25;
+          if (!failed && port_outputs() !== '0) begin
+            fail($sformatf("%s, outputs not held at 0 %0.2f ns after shift edge %0d (%s)", what, 0.25 * (k + 1), count,
+                           outputs_text(port_outputs())));
+            failed = 1;
+          end
+        end
+      end
+      #0.25;
+    endtask
+
+    // Time the first output change after scan_en reaches the pin, polling every 5 ps for 1 ns. The outputs are
+    // returned as they were before scan_en changed and as they first changed, and delay is -1 without a change.
+    task time_hold_change(input logic level, output real delay, output held_outputs_t at_pin, output held_outputs_t changed);
+      realtime pin_time;
+      at_pin = port_outputs();
+      changed = at_pin;
+      delay = -1.0;
+
+      // drive scan_en to the pin
+      pins.scan_en = level;
+      wait (pins.scan_en_seen === level);
+      pin_time = $realtime;
+
+      // poll for the change
+      for (int step = 0; step <= 200; step++) begin
+        if (port_outputs() !== at_pin) begin
+          delay = $realtime - pin_time;
+          changed = port_outputs();
+          break;
+        end
+        #0.005;
+      end
+    endtask
+
+    // judge the hold delay
+    function void check_hold_delay(input string what, input real delay);
+      if (delay < 0.0) begin
+        fail($sformatf("%s not seen, the outputs did not change within 1 ns of scan_en at the pin", what));
+      end else if (delay > HOLD_GATES_NS) begin
+        fail($sformatf("%s %0.3f ns after scan_en at the pin, expected within %0.3f ns (gates only)", what, delay, HOLD_GATES_NS));
+      end else begin
+        note($sformatf("%s %0.3f ns after scan_en at the pin", what, delay));
+      end
+    endfunction
+
+    // Check the hold with a grant waiting on gnt_data and ahb_hrdata loaded in func. Shift starts in the first
+    // cycle of an ERROR response so that ahb_hresp is 1 as well. After the hold, ahb_hrdata must show the status
+    // word that SE loaded in shift.
+    task check_output_hold(input held_outputs_t shown, input logic [31:0] status);
+      held_outputs_t value;
+      held_outputs_t at_pin;
+      held_outputs_t changed;
+      held_outputs_t expected;
+      real delay;
+
+      // compare capture with func
+      value = port_outputs();
+      if (value !== shown) fail($sformatf("capture: outputs %s, expected the func values %s", outputs_text(value), outputs_text(shown)));
+
+      // start an ERROR response
+      @(posedge pins.scan_clk);
+      #0.5;
+      pins.ahb_hsel = 1;
+      pins.ahb_haddr = FAB_STATUS;
+      pins.ahb_htrans = 2'b10;
+      pins.ahb_hwrite = 1;
+      pins.ahb_hsize = 3'd2;
+      @(posedge pins.scan_clk);
+      #0.5;
+      ahb_idle();
+
+      // raise scan_en in its first cycle
+      time_hold_change(1'b1, delay, at_pin, changed);
+      expected = shown;
+      expected.ahb_hreadyout = 0;
+      expected.ahb_hresp = 1;
+      if (at_pin !== expected) fail($sformatf("capture: outputs %s in the ERROR response, expected %s", outputs_text(at_pin), outputs_text(expected)));
+      if (changed !== '0) fail($sformatf("shift: outputs changed to %s when scan_en rose, expected 0", outputs_text(changed)));
+      check_hold_delay("shift: hold start", delay);
+      hold_ones = hold_ones | at_pin;
+
+      // check across SE retiming
+      @(negedge pins.scan_clk);
+      #0.5;
+      check_held("shift: before the SE retiming edge");
+      #1.0;
+      check_held("shift: after the SE retiming edge");
+
+      // check through three shift edges
+      watch_held("shift: output hold", 3);
+
+      // release in the last load cycle
+      time_hold_change(1'b0, delay, at_pin, changed);
+      expected = shown;
+      expected.ahb_hrdata = status;
+      if (changed !== expected) fail($sformatf("shift: outputs %s when scan_en fell, expected the flop values %s", outputs_text(changed), outputs_text(expected)));
+      check_hold_delay("shift: hold release", delay);
+
+      // The grant must still be waiting once SE has fallen, and the capture edge must find every clock gate closed.
+      @(negedge pins.scan_clk);
+      #1.5;
+      value = port_outputs();
+      if (value !== expected) fail($sformatf("capture: outputs %s after SE fell, expected %s", outputs_text(value), outputs_text(expected)));
+
+      // check after the capture edge
+      @(posedge pins.scan_clk);
+      #1.0;
+      value = port_outputs();
+      if (value !== expected) fail($sformatf("capture: outputs %s after the capture edge, expected %s", outputs_text(value), outputs_text(expected)));
+    endtask
+
+    // Pulse core_rst_n from from_ns to to_ns after the second shift edge, and leave shift at that edge. In scan_mode
+    // the pin acts directly as a synchronous reset, so rpt_ready (group 1) and gnt_valid (group 2) show after the
+    // hold whether their delayed edge took it.
+    task shift_reset_pulse(input real from_ns, input real to_ns, output logic rpt_after, output logic gnt_after);
+      held_outputs_t before_hold;
+
+      // check both flops start at 1
+      if (pins.rpt_ready !== 1'b1 || pins.gnt_valid !== 1'b1) begin
+        fail($sformatf("bench: rpt_ready %b and gnt_valid %b before the reset pulse, expected both 1", pins.rpt_ready, pins.gnt_valid));
+      end
+
+      // enter shift
+      @(posedge pins.scan_clk);
+      #0.5;
+      before_hold = port_outputs();
+      pins.scan_en = 1;
+      #0.7;
+      check_held("shift: scan_en high before the first shift edge");
+      hold_ones = hold_ones | before_hold;
+
+      // pulse after the second edge
+      pins.rst_pulse_from_ns = from_ns;
+      pins.rst_pulse_to_ns = to_ns;
+      watch_held("shift: reset pulse", 1);
+      pins.rst_pulse_armed = 1;
+      watch_held("shift: reset pulse", 1);
+      pins.rst_pulse_armed = 0;
+      pins.scan_en = 0;
+
+      // sample once SE has fallen
+      @(negedge pins.scan_clk);
+      #1.5;
+      rpt_after = pins.rpt_ready;
+      gnt_after = pins.gnt_valid;
+      if ($isunknown(port_outputs())) fail($sformatf("shift: unknown outputs after the reset pulse (%s)", outputs_text(port_outputs())));
+      if (pins.ahb_hreadyout !== 1'b1) fail("shift: ahb_hreadyout 0 in the last load cycle after the reset pulse, expected 1 from the idle slave");
+    endtask
+
+    // Pulse core_rst_n over the edge window of one group. Groups 1 and 2 must take the reset only when their
+    // window lies in the pulse.
+    task check_group_window(input int group);
+      real from_ns;
+      real to_ns;
+      logic rpt_after;
+      logic gnt_after;
+      logic rpt_expected;
+      logic gnt_expected;
+
+      // pulse over the group window
+      from_ns = group * STAGGER_NS * (1.0 - STAGGER_TOLERANCE);
+      to_ns = group * STAGGER_NS * (1.0 + STAGGER_TOLERANCE);
+      shift_reset_pulse(from_ns, to_ns, rpt_after, gnt_after);
+
+      // check which groups took it
+      rpt_expected = (group != 1);
+      gnt_expected = (group != 2);
+      if (rpt_after !== rpt_expected || gnt_after !== gnt_expected) begin
+        fail($sformatf("shift: core_rst_n low from %0.3f to %0.3f ns after scan_clk left rpt_ready (group 1) %b and gnt_valid (group 2) %b, expected %b and %b because only the group %0d edge lies in the pulse",
+                       from_ns, to_ns, rpt_after, gnt_after, rpt_expected, gnt_expected, group));
+      end else begin
+        note($sformatf("shift: core_rst_n low from %0.3f to %0.3f ns after scan_clk reached only group %0d", from_ns, to_ns, group));
+      end
+    endtask
+
+    // Raise scan_en offset_ns after a rising edge of scan_clk (after a falling edge with after_fall), keep it high
+    // for keep rising edges, and read ahb_hrdata in the last load cycle. SE opens the read-data clock gate of the AHB
+    // slave at every shift edge, so the status word replaces the word read before only if an edge shifted.
+    task se_load(input bit after_fall, input real offset_ns, input int keep, output bit loaded);
       logic [31:0] status;
       logic [31:0] value;
+
+      // read two different words
       scan_read(FAB_STATUS, status);
-      scan_read(LEAD, value);
-      if (value === status) fail("bench: LEAD reads as the status word");
+      scan_read(profile_address(ONES_PROFILE, 0), value);
+      if (value === status) fail("bench: the profile word reads the same as the status word");
 
       // capture: the gate stays closed between transfers
       repeat (3) @(posedge pins.scan_clk);
       #0.5;
       if (pins.ahb_hrdata !== value) fail($sformatf("ahb_hrdata changed from %08h to %08h in capture", value, pins.ahb_hrdata));
 
+      // raise scan_en
       @(posedge pins.scan_clk);
-      #(offset_ns);
-      pins.scan_en = 1;
-      edges = 0;
-      while (edges < 4) begin
-        @(posedge pins.scan_clk);
-        edges++;
-        #0.1;
-        if (pins.ahb_hrdata === status) break;
+      if (after_fall) begin
+        pins.scan_en_rise_ns = offset_ns;
+        pins.scan_en_rise_armed = 1;
+        wait (pins.scan_en_seen === 1'b1);
+        pins.scan_en_rise_armed = 0;
+      end else begin
+        #(offset_ns);
+        pins.scan_en = 1;
+        wait (pins.scan_en_seen === 1'b1);
       end
-      if (pins.ahb_hrdata !== status) edges = -1;
-      #0.4;
+
+      // The outputs must be held as soon as scan_en reaches the pin, whether or not SE has followed it yet.
+      #0.05;
+      check_held("shift: scan_en high at the pin");
+
+      // shift for keep edges
+      repeat (keep) @(posedge pins.scan_clk);
+      #0.5;
       pins.scan_en = 0;
+
+      // read the result in the last load cycle
+      @(negedge pins.scan_clk);
+      #0.5;
+      if (pins.ahb_hreadyout !== 1'b1) fail("shift: ahb_hreadyout 0 in the last load cycle, expected 1 from the idle slave");
+      if (pins.ahb_hrdata !== status && pins.ahb_hrdata !== value) begin
+        fail($sformatf("ahb_hrdata reads %08h after the shift, expected the status word %08h or the word read before %08h", pins.ahb_hrdata, status, value));
+      end
+      loaded = (pins.ahb_hrdata === status);
       repeat (2) @(posedge pins.scan_clk);
       #0.5;
+    endtask
+
+    // count edges until the gate opens, -1 if it never does within 3
+    task se_load_edges(input bit after_fall, input real offset_ns, output int edges);
+      bit loaded;
+      edges = -1;
+      for (int keep = 1; keep <= 3; keep++) begin
+        se_load(after_fall, offset_ns, keep, loaded);
+        if (loaded) begin
+          edges = keep;
+          break;
+        end
+      end
     endtask
 
     // LLID reads and writes in capture. Every bank's bypass gives the write data of the intake pipeline,
@@ -2223,14 +2499,21 @@ package zdba_bench;
 
     // Shift the checkerboard through every chain. A stitched chain inverts at each stage, so its scan_out
     // alternates once flushed. At RTL and in the synthesized netlist the tails are tied off and scan_out stays 0.
+    // The functional outputs must read 0 at every shift edge.
     task flush_chains(output bit chains);
       logic [15:0] previous;
       logic [15:0] sample;
       logic [15:0] seen;
       logic [15:0] stuck;
+      int unheld_cycles;
+      int first_unheld;
+      string first_outputs;
       seen = '0;
       stuck = '0;
       previous = '0;
+      unheld_cycles = 0;
+      first_unheld = -1;
+      first_outputs = "";
       for (int i = 0; i < FLUSH_CYCLES; i++) begin
         @(posedge pins.scan_clk);
         #1.0;
@@ -2239,10 +2522,23 @@ package zdba_bench;
         seen = seen | sample;
         if (i >= FLUSH_CYCLES - FLUSH_CHECKED) stuck = stuck | ~(sample ^ previous);
         previous = sample;
+
+        // count cycles without the hold
+        if (port_outputs() !== '0) begin
+          if (unheld_cycles == 0) begin
+            first_unheld = i;
+            first_outputs = outputs_text(port_outputs());
+          end
+          unheld_cycles++;
+        end
         pins.scan_in = (i % 2 == 0) ? 16'h5555 : 16'hAAAA;
       end
       chains = (seen != '0);
       if (chains && stuck != '0) fail($sformatf("scan_out bits %b do not alternate after the flush", stuck));
+      if (unheld_cycles != 0) begin
+        fail($sformatf("shift: outputs not held at 0 in %0d of %0d flush cycles, first in cycle %0d (%s)", unheld_cycles, FLUSH_CYCLES,
+                       first_unheld, first_outputs));
+      end
       if (chains) begin
         note($sformatf("shifted %0d cycles, every chain alternates at scan_out", FLUSH_CYCLES));
       end else begin
@@ -2253,6 +2549,8 @@ package zdba_bench;
     task run_scan();
       logic [31:0] arrival;
       logic [31:0] value;
+      logic [31:0] status;
+      held_outputs_t shown;
       real rpt_delay;
       real gnt_delay;
       int edges;
@@ -2301,29 +2599,57 @@ package zdba_bench;
       note("shift: flush every chain");
       @(posedge pins.scan_clk);
       #0.5;
+      if (pins.ahb_hreadyout !== 1'b1) fail("capture: ahb_hreadyout 0 from the idle slave before the flush");
       pins.scan_en = 1;
       flush_chains(chains);
+
+      // Check the outputs in the last load cycle. Without chains the idle slave holds the status word that SE
+      // loaded in shift.
+      pins.scan_en = 0;
+      wait (pins.scan_en_seen === 1'b0);
+      #0.5;
+      if ($isunknown(port_outputs())) fail($sformatf("shift: unknown outputs after the flush (%s)", outputs_text(port_outputs())));
+      if (!chains && (pins.ahb_hreadyout !== 1'b1 || pins.ahb_hrdata[31:16] !== 16'h2DBA)) begin
+        fail($sformatf("shift: ahb_hreadyout %b ahb_hrdata %08h in the last load cycle of the flush, expected 1 and the status word",
+                       pins.ahb_hreadyout, pins.ahb_hrdata));
+      end
       leave_scan();
 
       // Without chains the core keeps its function in shift, with every clock gate open and the group
-      // clocks staggered, so SE and the stagger can be seen at the ports.
+      // clocks staggered. Because the outputs are held in shift, the stagger and SE are read at the ports after it.
       if (!chains) begin
-        bring_up(32'h00A0_0000);
+        // hold a grant at the port
+        bring_up(HOLD_TIME);
         set_judging(1);
-        hold_grant(arrival);
-        note("shift: staggered group clocks");
-        enter_scan();
-        @(posedge pins.scan_clk);
-        #0.5;
-        pins.scan_en = 1;
-        repeat (2) @(posedge pins.scan_clk);
-        #0.5;
-        reset_edge_delays(rpt_delay, gnt_delay);
-        check_group_delay("shift", 1, rpt_delay, 1);
-        check_group_delay("shift", 2, gnt_delay, 1);
-        pins.scan_en = 0;
+        hold_grant_of(100, 0, 0, 10, 0, HOLD_TIMESTAMP, arrival);
+        reg_read(FAB_STATUS, status);
 
-        // wait for the core to clear its memories after the reset
+        // Read the all-ones profile last, so that ahb_hrdata holds ones going into the hold check.
+        write_profile(ONES_PROFILE, 16'hFFFF, 16'hFFFF, 0, 0);
+        reg_read(profile_address(ONES_PROFILE, 0), value);
+        if (value !== 32'hFFFF_FFFF) fail($sformatf("profile %0d rate word reads %08h, expected all ones", ONES_PROFILE, value));
+        core_step(4);
+        shown = port_outputs();
+
+        note("shift: output hold");
+        enter_scan();
+        check_output_hold(shown, status);
+
+        // pulse over the group 3 window
+        note("shift: staggered group clocks");
+        check_group_window(3);
+
+        // The timeline takes this reset and clears its map again, and the core reports not ready until it is done.
+        edges = 0;
+        do begin
+          scan_read(FAB_STATUS, value);
+          edges++;
+        end while (value[0] === 1'b1 && edges < 8);
+        if (value[0] === 1'b1) begin
+          fail("shift: the timeline did not take core_rst_n low over the group 3 edge window, the core stayed ready");
+        end
+
+        // wait for the core to clear its memories
         edges = 0;
         do begin
           scan_read(FAB_STATUS, value);
@@ -2331,15 +2657,35 @@ package zdba_bench;
         end while (value[0] !== 1'b1 && edges < 200);
         if (value[0] !== 1'b1) fail("core never became ready after the reset in scan_mode");
 
+        // pulse over the group 2 window
+        check_group_window(2);
+
         // SE is retimed on the falling edge of the group 3 test clock, 0.6 to 0.9 ns after that of scan_clk
         note("shift: scan enable retiming");
-        se_load_edges(0.5, edges);
+        se_load_edges(0, 0.5, edges);
         if (edges != 1) fail($sformatf("scan_en raised early in the cycle opened the clock gates after %0d edges, expected 1", edges));
-        se_load_edges(2.7, edges);
-        if (edges != 1) fail($sformatf("scan_en raised 0.5 ns after the fall of scan_clk opened the clock gates after %0d edges, expected 1", edges));
-        se_load_edges(3.2, edges);
-        if (edges != 2) fail($sformatf("scan_en raised 1.0 ns after the fall of scan_clk opened the clock gates after %0d edges, expected 2", edges));
+        se_load_edges(1, HOLD_SE_EARLY_NS, edges);
+        if (edges != 1) begin
+          fail($sformatf("scan_en raised %0.3f ns after the fall of scan_clk opened the clock gates after %0d edges, expected 1 (group 3 falls 0.6 to 0.9 ns after scan_clk)",
+                         HOLD_SE_EARLY_NS, edges));
+        end
+        se_load_edges(1, HOLD_SE_LATE_NS, edges);
+        if (edges != 2) begin
+          fail($sformatf("scan_en raised %0.3f ns after the fall of scan_clk opened the clock gates after %0d edges, expected 2 (group 3 falls 0.6 to 0.9 ns after scan_clk)",
+                         HOLD_SE_LATE_NS, edges));
+        end
         leave_scan();
+
+        // Hold a bonded, assured grant with the inverted LLID, time and timestamp bits, and pulse over the group 1
+        // window. Group 1 takes this reset, which starts the quiet period again.
+        bring_up(~HOLD_TIME & 32'hFFFF_0000);
+        set_judging(1);
+        hold_grant_of(11'h7FF ^ 100, 5, HOLD_RTT, 20'hFFFF5, 20'hFFFFF, ~HOLD_TIMESTAMP, arrival);
+        enter_scan();
+        check_group_window(1);
+        leave_scan();
+        note($sformatf("shift: hold checked against ones on %0d of %0d output bits (gnt_data %0d of 128, ahb_hrdata %0d of 32)",
+                       $countones(hold_ones), $bits(hold_ones), $countones(hold_ones.gnt_data), $countones(hold_ones.ahb_hrdata)));
       end
 
       // Judge the outputs again once the reset has acted, because a flush leaves the flops as shifted.

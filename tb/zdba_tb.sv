@@ -83,6 +83,7 @@ module zdba_tb;
     foreign_wait = pins.foreign_wait;
     pins.core_rst_n_seen = core_rst_n;
     pins.fab_rst_n_seen = fab_rst_n;
+    pins.scan_en_seen = scan_en;
   endtask
 
   initial copy_pins();
@@ -109,6 +110,30 @@ module zdba_tb;
     copy_pins();
     #0.5;
     copy_pins();
+  end
+
+  // Drive the armed core_rst_n pulse, timed from the next rising edge of scan_clk. It is written to the design
+  // directly and must lie between the copies above, from 1.4 ns before that edge to 1.0 ns after it.
+  always @(negedge scan_clk) begin
+    if (pins.rst_pulse_armed) begin
+      #(SCAN_PERIOD_NS / 2.0 + pins.rst_pulse_from_ns);
+      core_rst_n = 1'b0;
+      pins.core_rst_n_seen = 1'b0;
+      #(pins.rst_pulse_to_ns - pins.rst_pulse_from_ns);
+      core_rst_n = pins.core_rst_n;
+      pins.core_rst_n_seen = core_rst_n;
+    end
+  end
+
+  // Raise scan_en at the armed time after a falling edge of scan_clk. The pins are set as well, so that the
+  // later copies keep it high.
+  always @(negedge scan_clk) begin
+    if (pins.scan_en_rise_armed) begin
+      #(pins.scan_en_rise_ns);
+      pins.scan_en = 1'b1;
+      scan_en = 1'b1;
+      pins.scan_en_seen = 1'b1;
+    end
   end
 
   // the bus ready is the slave's own, unless another slave holds it low

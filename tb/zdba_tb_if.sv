@@ -43,4 +43,16 @@ interface zdba_tb_if (
   logic fab_clock_on = 1;
   logic scan_clock_on = 0;
 
+  // scan_en as copied to the design
+  logic scan_en_seen = 0;
+
+  // timed core_rst_n pulse
+  logic rst_pulse_armed = 0;
+  real rst_pulse_from_ns = 0.0;
+  real rst_pulse_to_ns = 0.0;
+
+  // timed scan_en rise
+  logic scan_en_rise_armed = 0;
+  real scan_en_rise_ns = 0.0;
+
 endinterface
