@@ -2,9 +2,10 @@
 Zastrugi-DBA design review
 ==========================
 
-The plan of Zastrugi-DBA was reviewed three times by readers who had only the
+The plan of Zastrugi-DBA was reviewed four times by readers who had only the
 requirements and the plan, and who worked concrete cases through it. The third
-review covered the start of a search after the resume entries changed. Every
+review covered the start of a search after the resume entries changed, and the
+fourth the scan port changes of closure. Every
 fault they could show is listed below with its fix and the test or run that
 covers it. Bench runs are named by their plusarg (``+test=NAME``). The
 Zastrugi-DBA design specification carries every fix.
@@ -451,3 +452,64 @@ routed ECO, and from the gate-level simulations of the final netlist.
        with ``scan_en`` low, after ``scan_mode`` rises and before the first
        load.
      - ``make shift-sim`` (warm cycles), four-state reset check
+
+Review of the scan port changes
+===============================
+
+The change held the functional outputs at 0 while ``scan_mode`` and
+``scan_en`` are both 1, gave the retiming flops
+a clock buffer of their own, put copies of the stagger lines on ``scan_in`` and
+``scan_out``, and had the routed ECO time extracted wires. The figures are from
+the release 1.0 sign-off tables, with stagger steps of 340 to 439 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With the hold taken from the retimed stagger select, the outputs are
+       released in the last load cycle at least 3.67 ns after the ``scan_clk``
+       edge at SS (retiming flop at 1.06 ns, half a period, the flop and a
+       430 um net with 164 loads). The 2.0 ns budget lets the tester strobe
+       them from 3.30 ns. No mode times the path, since case analysis fixes
+       the select in every test mode.
+     - serious
+     - The hold is ``scan_en`` ANDed with ``scan_mode`` from the pins, which
+       release the outputs by about 2.9 ns at SS (2.0 ns input budget and
+       about 0.4 ns of gates and wire). The stagger select keeps its five
+       loads.
+     - ``+test=scan`` (release of the outputs within gates of ``scan_en``);
+       the path from ``scan_en`` to the outputs is timed in no mode
+   * - The bench's scan run measured the stagger and the SE retiming at
+       ``rpt_ready``, ``gnt_valid`` and ``ahb_hrdata`` while ``scan_en`` was
+       high, so six checks fail once the outputs are held, and no check
+       covers the hold itself.
+     - serious
+     - The scan run checks every held output bit in shift, times the hold
+       and its release against ``scan_en``, and observes the stagger and the
+       retiming from what the registers hold once the outputs are released.
+     - ``+test=scan``, mutants
+   * - The retiming flops' clock buffer is placed by the placer, which puts
+       it by the flops and leaves the line's last HB4xp67 driving the 50 um
+       of wire to them.
+     - minor
+     - The clock stage places the buffer beside the last stage of the
+       group 3 line before the tree.
+     - sign-off clocks (clock slew at TT)
+   * - The offset generator walks from the functional outputs back through
+       the new gates and lists their 163 registers as shift port registers,
+       which also takes them out of the func port-skew check.
+     - minor
+     - The generator propagates the shift case analysis through simple gates
+       and stops at constant nets, so only the 32 chain ends are listed.
+     - ``make scan-offsets``, sign-off clocks
+   * - The ECO read the SPEF before its constraints, so the 10 fF loads that
+       the constraints set on the outputs were not timed until the end of a
+       round.
+     - minor
+     - The ECO reads the SPEF again after the constraints.
+     - ``make eco`` (round reports equal the final report)
+
