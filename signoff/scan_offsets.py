@@ -18,6 +18,12 @@ CLOCK_GATE = re.compile(r"^ICG")
 SHIFT_CONSTANTS = {"scan_mode", "scan_en"}
 SHIFT_CUT = [(re.compile(r"^SDFH"), "D"), (CLOCK_GATE, "ENA")]
 
+# Case analysis also sets the stagger select, and the values pass through simple gates,
+# so that the functional outputs, which the two pins hold at 0 in shift, carry no timed path.
+SHIFT_CASES = {"scan_mode": 1, "scan_en": 1}
+SHIFT_CASE_PINS = {("u_clock_reset.u_stagger_retime", "QN"): 1}
+SIMPLE_GATE = re.compile(r"^(INV|BUF|HB\d|AND\d|NAND\d|OR\d|NOR\d)")
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|\\\S+\s|[^()\s]*)\s*\)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", re.M)
@@ -94,6 +100,46 @@ def is_cut(master, pin):
     return any(pattern.match(master) and pin == cut for pattern, cut in SHIFT_CUT)
 
 
+def gate_value(master, inputs):
+    kind = SIMPLE_GATE.match(master).group(1).rstrip("0123456789")
+    if kind in ("INV", "BUF", "HB"):
+        value = inputs[0] if len(inputs) == 1 else None
+        return None if value is None else (1 - value if kind == "INV" else value)
+    controlling = 0 if kind in ("AND", "NAND") else 1
+    if controlling in inputs:
+        value = controlling
+    elif None in inputs:
+        return None
+    else:
+        value = 1 - controlling
+    return 1 - value if kind in ("NAND", "NOR") else value
+
+
+def shift_constants(cells, masters, loads):
+    # nets that case analysis fixes in shift, through simple gates
+    values = dict(SHIFT_CASES)
+    for (name, pin), value in SHIFT_CASE_PINS.items():
+        if name not in cells or pin not in cells[name][1]:
+            raise InputError(f"no pin {name}/{pin} for the shift case analysis")
+        values[cells[name][1][pin][0]] = value
+    stack = list(values)
+    while stack:
+        net = stack.pop()
+        for name, pin in loads[net]:
+            master, connections = cells[name]
+            if not SIMPLE_GATE.match(master):
+                continue
+            inputs = [values.get(nets[0]) for input_pin, nets in connections.items()
+                      if input_pin not in masters[master]["outputs"] and input_pin not in ("VDD", "VSS")]
+            value = gate_value(master, inputs)
+            for out in masters[master]["outputs"]:
+                for out_net in connections.get(out, []):
+                    if value is not None and out_net not in values:
+                        values[out_net] = value
+                        stack.append(out_net)
+    return values
+
+
 def port_registers(ports, cells, masters):
     drivers, loads = {}, collections.defaultdict(list)
     for name, (master, connections) in cells.items():
@@ -103,6 +149,9 @@ def port_registers(ports, cells, masters):
                     drivers[net] = name
                 else:
                     loads[net].append((name, pin))
+    constants = shift_constants(cells, masters, loads)
+    held = sorted(net for net in ports["output"] if net in constants)
+    print(f"scan_offsets: {len(held)} outputs held constant in shift")
 
     # registers whose outputs reach an output port through logic
     found = set()
@@ -110,7 +159,7 @@ def port_registers(ports, cells, masters):
     stack = list(ports["output"])
     while stack:
         net = stack.pop()
-        if net in seen or net not in drivers:
+        if net in seen or net not in drivers or net in constants:
             continue
         seen.add(net)
         name = drivers[net]
@@ -134,7 +183,7 @@ def port_registers(ports, cells, masters):
                 if pin not in CLOCK_PINS and not is_cut(master, pin):
                     found.add(name)
             elif not is_cut(master, pin) and pin not in CLOCK_PINS:
-                stack += [net for out in masters[master]["outputs"] for net in connections.get(out, [])]
+                stack += [net for out in masters[master]["outputs"] for net in connections.get(out, []) if net not in constants]
     return found, drivers
 
 
