@@ -127,20 +127,22 @@ ci-flow: eco
 	python3 $(PROJECT_DIR)/scripts/check_route.py --summary $(FLOW_REPORTS)/5_5_eco_summary.txt \
 	  --drc $(FLOW_REPORTS)/5_5_eco_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
 
-# routed ECO: hold rounds in the shift constraints, one corner each, then two rounds in the
-# layout constraints at both corners for hold, slew, load and setup, each routed again where
-# it changed the layout
-# The second layout round starts from the extracted wires of the cells that the first one added.
-ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl parasitics.tcl)
+# routed ECO: hold rounds in the shift constraints, one corner each, then a round in the
+# layout constraints at both corners for the root balance, port buffers, hold, slew, load
+# and setup, each routed again where it changed the layout
+# A second layout round took setup at SS from +17.0 to -27.3 ps: its slew repair buffered
+# nets between 80 and 100% of the limit on the intake's paths, and the last step of its setup
+# repair gave back what the earlier steps had gained.
+# The rounds stand in this file, so it counts among the ECO's inputs.
+ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl parasitics.tcl clock_balance.tcl clock_report.tcl)
 eco_round = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
   ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(if $(4),CORNERS=$(4))
 .PHONY: eco
 eco: route
-	$(call stage,eco,$(STAMPS)/route $(ECO_FILES),$(FLOW_RESULTS)/5_5_eco.odb,\
+	$(call stage,eco,$(STAMPS)/route $(ECO_FILES) $(PROJECT_DIR)/Makefile,$(FLOW_RESULTS)/5_5_eco.odb,\
 	  $(call eco_round,shift,5_route,5_4_eco_shift_fast,fast) && \
 	  $(call eco_round,shift,5_4_eco_shift_fast,5_4_eco_shift,slow) && \
-	  $(call eco_round,layout,5_4_eco_shift,5_5_eco_first) && \
-	  $(call eco_round,layout,5_5_eco_first,5_5_eco) && \
+	  $(call eco_round,layout,5_4_eco_shift,5_5_eco) && \
 	  $(call report,5_5_eco.odb,5_route.sdc,5_6_timing,extraction))
 
 # final database and GDS from the ECO's database

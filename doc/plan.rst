@@ -792,16 +792,26 @@ instants.
 The trunks from the west pins to the four roots are built by hand before the
 tree. ``core_clk`` has one trunk. Its first buffer stands beside the pin, and a
 buffer at the trunk fork drives a buffer at the west fork, which feeds roots 0
-and 1, and, through relay buffers, a buffer at the east fork, which feeds roots
-2 and 3. Each fork lies at equal wire length to both roots of its pair. The
-trees of groups 0 and 1 come out about 35 ps later than those of groups 2 and
-3, so the trunk fork gives the west side 70 um less wire than the east, and the
-east side has one relay buffer. ``scan_clk`` runs as one chain of buffers for
+and 1, and a buffer at the east fork, which feeds roots 2 and 3. Each fork
+lies at equal wire length to both roots of its pair, and the trunk fork at
+equal wire length to both forks. ``scan_clk`` runs as one chain of buffers for
 each group through the same points, with the stagger delay lines beside the
 pins, so each group's test clock travels the same way as its core clock. The
 trunk buffers are BUFx16f LVT cells, kept from later steps, and the trunk wires
 run on M6 and M7 at twice the width and spacing of those layers. The tree
 builder then builds only the trees below the roots.
+
+The tree builder sizes each group's tree on its own, and the depths differ
+from one placement to the next by up to 40 ps, which a trunk balanced by wire
+length cannot follow. After the tree, buffers ahead of the earlier roots bring
+every group's mean arrival at SS to within a few picoseconds of the latest
+group's, at the core clock input of the four roots and at the test clock input
+of the four roots and the fabric root. The last buffer of each root is sized
+for the nearest mean. In ``scan_mode`` the fabric root would otherwise clock
+its flops about 250 ps before the core groups. Routing moves the means apart
+again by up to 26 ps, so the ECO repeats the balance on the extracted wires
+for any group more than 10 ps short. The balance costs insertion delay, since
+every group is brought to the latest tree.
 
 ``scan_en`` is retimed by a non-scan flop on the falling edge of ``scan_clk``
 behind group 3's delay line, which is the latest copy whatever the stagger
@@ -849,14 +859,16 @@ Timing in the test modes is arranged as follows:
   tree, scan outputs). Global route keeps every buffer, so that setup repair
   there does not take the shift-only hold cells out as idle delay.
 * The routed database goes through an ECO stage before the GDS. It repairs
-  shift hold in one session for each corner, gives a scan input without a
-  buffer a kept port buffer, and then repairs slew, load, hold and setup in
-  the layout constraints at both corners, with 10 ps more hold margin on the
-  registers behind functional inputs. Each round places only new and resized
-  cells and routes again the nets whose pins changed. Every round times the
-  wires as extracted, and reads its constraints after the extraction, so that
-  the port budgets take their reference register from the routed clock tree.
-  A second layout round starts from the extraction of the first one's cells.
+  shift hold in one session for each corner, then balances the group roots,
+  gives every port that meets logic without a buffer a kept port buffer, and
+  repairs slew, load, hold and setup in the layout constraints at both
+  corners. The registers behind functional inputs get 10 ps more hold margin,
+  hold repair pads only the ends that miss their margin, and setup repair aims
+  at +20 ps at SS. Each round places only new and resized cells and routes
+  again the nets whose pins changed. Every round times the wires as extracted,
+  with the flow's dont-use list, and reads its constraints after the
+  extraction, so that the port budgets take their reference register from the
+  routed clock tree.
   Shift repair leaves the report, grant and MPCP time port paths alone,
   because hold cells there would break their func budgets.
 

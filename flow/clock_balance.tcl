@@ -3,11 +3,11 @@
 # The tree builder sizes the tree of each group on its own, and one placement gave group 3
 # a tree 40 ps deeper than the others, which the trunk, balanced by wire length, cannot
 # follow. Buffers ahead of the earlier roots bring each group's mean arrival at SS near the
-# latest group's, once for the core clock input of the roots and once for the test clock
-# input, aligned as in capture. The last buffer of each root is then sized for the nearest
-# mean, since one buffer adds about 27 ps. On the routed layout the ECO runs it again on
-# the extracted wires, where ::clock_balance_label names its buffers and no estimate of the
-# wires follows each change.
+# latest group's, once for the core clock input of the core roots and once for the test
+# clock input of the core roots and the fabric root, aligned as in capture. The last buffer
+# of each root is then sized for the nearest mean, since one buffer adds about 27 ps. On the
+# routed layout the ECO runs it again on the extracted wires, where ::clock_balance_label
+# names its buffers and no estimate of the wires follows each change.
 
 if {![info exists ::clock_balance_label]} {
   set ::clock_balance_label tree
@@ -26,13 +26,22 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
   }
 }
 
-# mean late arrival at SS of each core group's scan flops
+# mean late arrival at SS of each group's scan flops
+# In scan_mode the fabric flops are a group of their own, whose root takes the test clock of
+# group 0 through a tree about 250 ps shorter than the core trees. Left so, they launched the
+# AHB outputs in capture 215 ps before the mean test clock that the port budgets count from.
 proc group_means {group_of fabric_flops scan_mode} {
   set_case_analysis $scan_mode [get_ports scan_mode]
   set arrivals {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
     set name [string map {\\ ""} [get_full_name [get_property $pin instance]]]
-    if {![dict exists $group_of $name] || [dict exists $fabric_flops $name]} {
+    if {![dict exists $group_of $name]} {
+      continue
+    }
+    if {[dict exists $fabric_flops $name]} {
+      if {$scan_mode} {
+        dict lappend arrivals fab [get_property $pin arrival_max_rise]
+      }
       continue
     }
     dict lappend arrivals [dict get $group_of $name] [get_property $pin arrival_max_rise]
@@ -46,6 +55,9 @@ set root_muxes {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_clock_reset[./]u_core_root_(\d+)[./]u_mux$} [$inst getName] -> group]} {
     dict set root_muxes $group $inst
+  }
+  if {[regexp {^u_clock_reset[./]u_fab_root[./]u_mux$} [$inst getName]]} {
+    dict set root_muxes fab $inst
   }
 }
 

@@ -23,7 +23,7 @@ export CLOCK_TRUNK_EAST_RELAYS = 0
 # before the first buffer, most buffers a root input, and the sizes tried for the last one
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 5
-export CLOCK_BALANCE_MAX = 8
+export CLOCK_BALANCE_MAX = 12
 export CLOCK_BALANCE_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 

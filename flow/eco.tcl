@@ -110,30 +110,47 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# give each scan input a port buffer where the stitching left the port net on a scan flop
-# Stitching connects each chain head to its scan_in net, and only hold repair puts a buffer
-# there; chain 0 got none. The buffer is kept like the scan_out port buffers.
-if {$mode eq "shift"} {
+# give every port that meets logic a kept port buffer
+# Stitching connects each chain head to its scan_in net, where only hold repair puts a
+# buffer, and placement repair took the buffer off rpt_valid, which fed one gate. Hold
+# repair sizes some port buffers to HB cells, which still count as buffers. The layout
+# round does it, since the shift rounds keep the functional port nets.
+if {$mode eq "layout"} {
   set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
   foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]]} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fab_clk scan_clk}} {
       continue
     }
-    set net [$bterm getNet]
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set buffer_pin [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+      if {[$bterm getIoType] eq "INPUT" && !$buffer_pin} {
+        set bare 1
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer_pin} {
         set bare 1
       }
     }
     if {!$bare} {
       continue
     }
+
+    # place it 2 um inside the edge that the pin lies on
     set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] <= [$die xMin]} {
+      set x [expr {$x + 2}]
+    } elseif {[$box yMax] >= [$die yMax]} {
+      set y [expr {$y - 2}]
+    } else {
+      set y [expr {$y + 2}]
+    }
     set index [string map {\[ _ \] {}} [$bterm getName]]
     set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]] \
-      -location [list [expr {([$box xMin] + 2 * $dbu) / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name ${index}_port_buffer -net_name ${index}_port_buffer_net]
+      -location [list $x $y] -buffer_name ${index}_port_buffer -net_name ${index}_port_buffer_net]
     set_dont_touch $buffer
     puts "port buffer added at [$bterm getName]"
   }
@@ -145,7 +162,7 @@ if {$mode eq "shift"} {
 if {$mode eq "layout"} {
   set roots {}
   foreach inst $kept {
-    if {[regexp {^u_clock_reset[./]u_core_root_\d+[./]u_mux$} [$inst getName]]} {
+    if {[regexp {^u_clock_reset[./]u_(core_root_\d+|fab_root)[./]u_mux$} [$inst getName]]} {
       $inst setDoNotTouch 0
       lappend roots $inst
     }
@@ -176,9 +193,7 @@ repair_timing -hold -hold_margin $margin -skip_size_down -hold_missed_only
 if {$mode eq "layout"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -hold -hold_margin $margin -skip_size_down -hold_missed_only
-  if {[worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -skip_buffer_removal -skip_pin_swap
-  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
 puts "slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 report_modes "$mode after repair"
