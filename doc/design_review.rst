@@ -425,17 +425,22 @@ routed ECO, and from the gate-level simulations of the final netlist.
        same constraints, read -104 to -180 ps. ``scan_in[0]`` also reached its
        chain head with no port buffer.
      - serious
-     - A scan input without a buffer gets a kept port buffer in the ECO. For
-       the hold, shift rounds with one corner loaded each and shift rounds
-       after the layout round were tried and read the paths met too; the
-       cause of the difference is not found and the item is open.
-     - sign-off slack (hold in shift, open), sign-off electrical (port
-       buffers)
+     - A scan input without a buffer gets a kept port buffer in the ECO. The
+       cause of the difference was found later: the router's extraction
+       reaches the timer only through SPEF, so the ECO had timed the
+       estimates of the step before (hold -33.0 ps against +12.9 ps on one
+       database). The ECO now reads the SPEF at each corner, and each
+       ``scan_in`` passes a copy of its group's stagger line (see the review
+       of the scan port changes below).
+     - sign-off slack (hold in shift), sign-off electrical (port buffers)
    * - Hold and setup repair in the ECO's last round loaded nets that slew
        repair had left within limits, and three inputs reached 0.38 ns
        against 0.32 ns.
      - moderate
-     - Slew and load are repaired again after them, then hold once more.
+     - Slew and load are repaired again after hold. The misses behind long
+       repeated nets came mainly from the ECO timing estimated wires, and
+       from slew repair with the dont-use list unset, which strung HB1xp67
+       cells on an intake net; both are fixed.
      - sign-off electrical (slew)
    * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
        than the 16,534 chained flops of the bonded-search netlist, so two
