@@ -309,9 +309,18 @@ A pattern runs in this order:
    current over four instants. The previous pattern unloads at the same time.
 #. Drop ``scan_en`` in the last load cycle. The retimed enable and the stagger
    select are 0 at the next rising edge, which is the capture edge on aligned
-   clocks.
+   clocks. The functional outputs, held at 0 while ``scan_mode`` and
+   ``scan_en`` are both 1, show their flops again within that cycle, about
+   2.9 ns after the ``scan_clk`` edge at SS when ``scan_en`` arrives at the end
+   of its 2.0 ns budget.
 #. Raise ``scan_en`` again in the capture cycle. The next load unloads the
    captured bits through ``scan_out``.
+
+Every chain takes ``scan_in`` and gives ``scan_out`` as group 3 does. The
+``scan_in`` of a group g chain passes a copy of that group's stagger line (4g
+HB4xp67 cells) beside the chain head, and the tail passes the other 4(3 - g)
+cells beside its ``scan_out`` gate. You therefore drive all 16 inputs and strobe
+all 16 outputs against ``scan_clk`` alike, at every corner.
 
 The cycles between shift and capture launch on staggered edges and capture on
 aligned ones, or the reverse. The capture constraints cover their hold, and
@@ -319,21 +328,23 @@ capture has over 3 ns of setup slack, so they need no timing mode of their own.
 
 The step is meant to be about 250 ps at the typical corner, within 20%. The
 table gives the step between the mean test clock arrivals of neighbouring
-groups on the layout of release 1.0 (``make clock-corners``). The steps grow
-from group to group; at TT they lie between 10% below and 15% above 250 ps.
+groups on the layout of release 1.1 (``make clock-corners``, run record
+"Closure: scan ports, group balance and the ECO's wires"). The balance buffers
+ahead of the group roots take the steps closer together than the lines alone.
+At TT the steps lie within 8% of 250 ps.
 
-.. list-table:: Stagger step between groups, release 1.0 layout
+.. list-table:: Stagger step between groups, release 1.1 layout
    :header-rows: 1
    :widths: 30 70
 
    * - Corner
      - Step (ps), groups 0-1, 1-2, 2-3
    * - SS
-     - 340, 382, 439
+     - 362, 339, 363
    * - TT
-     - 225, 257, 288
+     - 239, 230, 241
    * - FF
-     - 163, 188, 206
+     - 172, 171, 175
 
 Power and bumps
 ===============
