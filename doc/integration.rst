@@ -14,10 +14,11 @@ abstract, SS and FF timing models, netlists, SPEF and the constraints of each
 mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
-The block is not signed off: release 1.0 (commit 433ff91) has open sign-off
-items, which the README lists. Figures marked as release 1.0 come from the
-whole sign-off run of its functional variant and from the project's checks of
-its layout, as the run record "Release 1.0" gives them.
+The block is not signed off: release 1.1 (commit 17098bf) has open sign-off
+items, which the README lists. Figures marked as release 1.1 come from the
+whole sign-off run of its functional variant, the power and IR run of its
+shift variant and the project's checks of its layout, as the run record
+"Release 1.1" gives them.
 
 Pins and budgets
 ================
@@ -411,12 +412,12 @@ budget that the block takes.
      - 11.4 mV, 1.64%
      - 2.05%
      - 68%
-   * - shift, VDD (61.9 mW)
-     - 4.59 mV, 0.66%
-     - 0.82%
+   * - shift, VDD (62.5 mW)
+     - 4.56 mV, 0.65%
+     - 0.81%
      - 27%
-   * - shift, VSS (61.9 mW)
-     - 3.68 mV, 0.53%
+   * - shift, VSS (62.5 mW)
+     - 3.72 mV, 0.53%
      - 0.66%
      - 22%
 

@@ -183,6 +183,60 @@ the fix.
      - 0
      - 14,904
      - `release-1.0.rst`_
+   * - b26, outputs held by the retimed select, ECO on extracted wires
+     - routed, ECO, extracted
+     - -31.5
+     - -0.5
+     - +42.5 / +15.6
+     - 23
+     - 0
+     - 15,313 (13,245 hold cells)
+     - `closure-scan-ports.rst`_
+   * - b27, outputs held from the pins, roots balanced after the tree
+     - routed, ECO, extracted
+     - -140.2
+     - -1.1
+     - +40.6 / +15.1
+     - 26
+     - 0
+     - 15,313
+     - `closure-scan-ports.rst`_
+   * - b28, ECO with the dont-use list and the routed balance
+     - routed, ECO, extracted
+     - -13.2
+     - -0.02
+     - +36.2 / +14.9
+     - 26
+     - 0
+     - 15,174
+     - `closure-scan-ports.rst`_
+   * - b28, sign-off slack, electrical, clocks and placement
+     - routed, ECO, sign-off extraction
+     - -9.3
+     - -0.01
+     - +14.0 (shift FF), -80.8 (capture output FF)
+     - 26
+     - 0
+     - 15,174
+     - `closure-scan-ports.rst`_
+   * - b29, 17098bf, fabric root balanced, one layout round in the ECO
+     - routed, ECO, extracted
+     - +17.0
+     - 0
+     - +15.0 / +14.2
+     - 10
+     - 0
+     - 15,220
+     - `closure-scan-ports.rst`_
+   * - 17098bf, release 1.1, sign-off func
+     - routed, ECO, sign-off extraction
+     - +22.5
+     - 0
+     - +38.0 / +14.0 (func), +14.0 (shift FF), +7.7 (capture FF)
+     - 10
+     - 0
+     - 15,220
+     - `release-1.1.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -201,3 +255,5 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _closure-floorplan-clock.rst: closure-floorplan-clock.rst
 .. _closure-eco.rst: closure-eco.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _closure-scan-ports.rst: closure-scan-ports.rst
+.. _release-1.1.rst: release-1.1.rst

@@ -1,0 +1,94 @@
+Release 1.1
+===========
+
+Release 1.1 is the layout of commit 17098bf, built as b29 by ``make final`` in
+the working tree at 4 threads. The causes, the layouts before it and the
+sign-off lines are in the run record "Closure: scan ports, group balance and
+the ECO's wires". Release 1.1 is not signed off.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Run
+     - Time
+     - Result
+   * - ``make final`` (synthesis unchanged from b27, layout from the clock
+       tree on)
+     - about 40 min
+     - setup +17.0 ps at SS, hold +15.0 / +14.2 ps, 0 router violations
+   * - ``make check-layout``, ``scan-offsets``, ``check-floorplan``,
+       ``bumps``, ``ci-flow``, ``xcheck``, ``early``
+     - 18 min in all
+     - pass, with the insertion and skew rows open
+   * - ``make shift-sim``
+     - 664 s
+     - SHIFT PASS
+   * - ``make capture-sim``
+     - 1,417 s
+     - CAPTURE PASS
+   * - ``make equiv``
+     - 291 s
+     - passed, with the link's check of the check open
+   * - ``make handoff``
+     - 149 s
+     - 22 of 22 views
+   * - sign-off, func, whole, ``--record``
+     - over 6,744 s
+     - lock, size, design, placement, structure, grid, crossings, lvs, equiv,
+       macros, coverage, bench, rtl, parasitics, corners, routing and power
+       pass; slack fails on the stale pending row alone and electrical is open
+       (slew); the other checks had not reported when this was written
+   * - sign-off, shift, ``--only power,ir``
+     - 1,893 s
+     - power and IR pass: VDD 0.65% (4.56 mV), VSS 0.53% (3.72 mV) at
+       62.5 mW
+   * - sign-off, ``--release``
+     - not run
+     - the open rows fail its bars by its own rule
+
+Hand-off views
+--------------
+
+``make handoff`` on b29 wrote 22 views into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - View
+     - Size
+     - Kind
+   * - ``zastrugi_dba.gds``
+     - 167.0 MiB
+     - routed GDS
+   * - ``zastrugi_dba_hooks.txt``
+     - 1.7 KiB
+     - hook list with checksums
+   * - ``zastrugi_dba.lef``
+     - 72.5 KiB
+     - abstract
+   * - ``zastrugi_dba_SS.lib``, ``zastrugi_dba_FF.lib``
+     - 1,008.3 and 1,015.3 KiB
+     - timing models, one session each
+   * - ``zastrugi_dba.v``, ``zastrugi_dba_physical.v``
+     - 17.9 and 21.4 MiB
+     - netlists without and with physical cells
+   * - ``zastrugi_dba_SS.spef``, ``_FF.spef``, ``_TT.spef``
+     - 190.9 MiB each
+     - parasitics
+   * - ``zastrugi_dba_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - 5.0, 2.4 and 1.5 KiB
+     - constraints of each mode
+   * - ``zastrugi_dba_scan_chains.json``
+     - 900.5 KiB
+     - chains and groups
+   * - ``ir_*.csv``, ``ir_*.png``
+     - 25.9 KiB and 4.3 to 4.7 KiB each
+     - IR maps of both variants
+
+The model sessions read worst slack +19.1 ps (setup) and +38.5 ps (hold) at
+SS and +242.8 and +15.1 ps at FF, from constraints without driving cells.
