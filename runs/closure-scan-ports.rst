@@ -204,7 +204,14 @@ sign-off fails a row under which nothing fails:
    OPEN  electrical   10 of 19 items passed, 4612 s
            fail slew/func/SS: 6 pins over; worst load_slew38418/A 0.382 ns (at most 0.32), rebuffer18916/A 0.359 ns (at most 0.32)
 
-The row is removed since. The six slew misses lie at the far end of nets of
+With the row removed, ``signoff run ... --only slack`` on b29 passes all 48
+items (2,260 s):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 2260 s
+
+The six slew misses lie at the far end of nets of
 about 200 um between the intake (x = 14 um) and registers beside the sizer
 (x = 213 um), each driven by one buffer, which the ECO's slew repair on the
 routed wires does not split. Every port has its buffer.

@@ -42,6 +42,9 @@ Runs
        macros, coverage, bench, rtl, parasitics, corners, routing and power
        pass; slack fails on the stale pending row alone and electrical is open
        (slew); the other checks had not reported when this was written
+   * - sign-off, func, ``--only slack``, after the stale row was removed
+     - 2,260 s
+     - slack passes, 48 of 48 items
    * - sign-off, shift, ``--only power,ir``
      - 1,893 s
      - power and IR pass: VDD 0.65% (4.56 mV), VSS 0.53% (3.72 mV) at
