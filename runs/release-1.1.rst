@@ -53,6 +53,9 @@ Runs
      - not run
      - the open rows fail its bars by its own rule
 
+``runs/signoff-func-1.1.txt`` and ``runs/signoff-shift-1.1.txt`` hold the
+lines of the two sign-off runs, notes left out.
+
 Hand-off views
 --------------
 
