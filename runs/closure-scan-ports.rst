@@ -204,8 +204,16 @@ sign-off fails a row under which nothing fails:
    OPEN  electrical   10 of 19 items passed, 4612 s
            fail slew/func/SS: 6 pins over; worst load_slew38418/A 0.382 ns (at most 0.32), rebuffer18916/A 0.359 ns (at most 0.32)
 
-With the row removed, ``signoff run ... --only slack`` on b29 passes all 48
-items (2,260 s):
+The clocks check fails the same way on the row of the retiming flops' clock
+slew, with all 15 of its items passing, and that row is removed too:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 8316 s
+           fail pending/*: nothing fails under the pending row zastrugi_dba:clocks: remove the row
+
+With the slack row removed, ``signoff run ... --only slack`` on b29 passes all
+48 items (2,260 s):
 
 .. code-block:: text
 

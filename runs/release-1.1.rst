@@ -37,11 +37,13 @@ Runs
      - 149 s
      - 22 of 22 views
    * - sign-off, func, whole, ``--record``
-     - over 6,744 s
+     - over 8,317 s
      - lock, size, design, placement, structure, grid, crossings, lvs, equiv,
-       macros, coverage, bench, rtl, parasitics, corners, routing and power
-       pass; slack fails on the stale pending row alone and electrical is open
-       (slew); the other checks had not reported when this was written
+       macros, coverage, bench, rtl, parasitics, corners, routing, power,
+       exceptions, constrained and sdc pass; slack and clocks fail on stale
+       pending rows alone, every item of theirs passing; electrical is open
+       (slew); DRC, gate-level simulation, mutants, IR and the record had not
+       reported when this was written
    * - sign-off, func, ``--only slack``, after the stale row was removed
      - 2,260 s
      - slack passes, 48 of 48 items
