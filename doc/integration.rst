@@ -396,7 +396,7 @@ drop scales with current. Your chip drop budget must leave that 3% for the
 block. Its measured drop at 1.25 times peak power is the share of the chip's
 budget that the block takes.
 
-.. list-table:: Static IR drop, release 1.0 (estimates, see below)
+.. list-table:: Static IR drop, release 1.1 (estimates, see below)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -405,13 +405,13 @@ budget that the block takes.
      - At 1.25 x power
      - Share of the 3% limit
    * - func, VDD
-     - 14.3 mV, 2.05%
-     - 2.56%
+     - 14.3 mV, 2.04%
+     - 2.55%
      - 85%
    * - func, VSS
-     - 11.4 mV, 1.64%
-     - 2.05%
-     - 68%
+     - 11.6 mV, 1.66%
+     - 2.08%
+     - 69%
    * - shift, VDD (62.5 mW)
      - 4.56 mV, 0.65%
      - 0.81%
@@ -423,7 +423,7 @@ budget that the block takes.
 
 The functional power is that of the full-load window of the testbench's
 workload run, and the shift power that of a checkerboard that toggles all
-scan flops each cycle. Both variants pass their 2.4% bar on the release 1.0 layout. The worst
+scan flops each cycle. Both variants pass their 2.4% bar on the release 1.1 layout. The worst
 points lie at timeline SRAM bank 3 of channel 1 (VDD) and bank 7 of channel 0
 (VSS, shift). The drop maps of both variants are part of
 the hand-off (``ir_*.csv`` and ``ir_*.png``).
