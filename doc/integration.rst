@@ -425,7 +425,7 @@ The functional power is that of the full-load window of the testbench's
 workload run, and the shift power that of a checkerboard that toggles all
 scan flops each cycle. Both variants pass their 2.4% bar on the release 1.1 layout. The worst
 points lie at timeline SRAM bank 3 of channel 1 (VDD) and bank 7 of channel 0
-(VSS, shift). The drop maps of both variants are part of
+(VSS), in both variants. The drop maps of both variants are part of
 the hand-off (``ir_*.csv`` and ``ir_*.png``).
 
 SRAM models
