@@ -2036,8 +2036,9 @@ package zdba_bench;
     localparam logic [31:0] HOLD_TIMESTAMP = 32'h5A3C_96E1;
     localparam int HOLD_RTT = 16'h0F3F;
 
-    // longer than every chain, so the checkerboard reaches each scan_out
-    localparam int FLUSH_CYCLES = 1088;
+    // Flush for the longest chain (1,034 flops) and the checked cycles after it, so the checked cycles all see
+    // the checkerboard. With 1,088 cycles the check began 10 cycles before it reached scan_out.
+    localparam int FLUSH_CYCLES = 1120;
     localparam int FLUSH_CHECKED = 64;
 
     // AHB transfer on scan_clk, which clocks the slave and the core in the test modes
