@@ -37,15 +37,16 @@ Runs
      - 149 s
      - 22 of 22 views
    * - sign-off, func, whole, ``--record``
-     - over 10,801 s
+     - 11,107 s
      - lock, size, design, placement, structure, grid, crossings, lvs, equiv,
        macros, coverage, bench, rtl, parasitics, corners, routing, power,
        exceptions, constrained, sdc, ir and drc pass; slack and clocks fail on
        stale pending rows alone, every item of theirs passing; electrical is
        open (slew); gate-level simulation fails the scan run on the final
        netlist (the bench's flush was too short for the 1,034-flop chains,
-       fixed since); mutants and the record had not reported when this was
-       written
+       fixed since); mutants pass (93.3%, 28 of 30); SIGNOFF FAIL, 24
+       passed; 18 figures written to ``runs/signoff.csv`` (functional power
+       171.75 mW)
    * - sign-off, func, ``--only slack``, after the stale row was removed
      - 2,260 s
      - slack passes, 48 of 48 items
