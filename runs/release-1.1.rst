@@ -50,6 +50,12 @@ Runs
    * - sign-off, func, ``--only slack``, after the stale row was removed
      - 2,260 s
      - slack passes, 48 of 48 items
+   * - the scan run of the bench with the 1,120-cycle flush on b29's final
+       netlist, built by hand with the command of sign-off's gate-level
+       build (not a sign-off check)
+     - 128 s a seed
+     - BENCH PASS with seeds 1, 2 and 3 and the all-ones start
+       (``shifted 1120 cycles, every chain alternates at scan_out``)
    * - sign-off, shift, ``--only power,ir``
      - 1,893 s
      - power and IR pass: VDD 0.65% (4.56 mV), VSS 0.53% (3.72 mV) at
