@@ -60,6 +60,10 @@ Runs
      - 1,893 s
      - power and IR pass: VDD 0.65% (4.56 mV), VSS 0.53% (3.72 mV) at
        62.5 mW
+   * - sign-off, shift, ``--only power,ir --record``, to renew the shift
+       variant's power in ``runs/signoff.csv``
+     - 1,192 s
+     - power and IR pass again; 62.468 mW written
    * - sign-off, ``--release``
      - not run
      - the open rows fail its bars by its own rule
