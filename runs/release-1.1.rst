@@ -69,7 +69,10 @@ Runs
      - the open rows fail its bars by its own rule
 
 ``runs/signoff-func-1.1.txt`` and ``runs/signoff-shift-1.1.txt`` hold the
-lines of the two sign-off runs, notes left out.
+lines of the two sign-off runs, notes left out. In ``runs/signoff.csv`` the
+functional rows and the shift variant's power are those of b29; the shift
+variant's other rows are still those of its whole run on the frozen layout,
+until that variant's whole sign-off runs again.
 
 Hand-off views
 --------------
