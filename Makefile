@@ -134,7 +134,7 @@ ci-flow: eco
 # nets between 80 and 100% of the limit on the intake's paths, and the last step of its setup
 # repair gave back what the earlier steps had gained.
 # The rounds stand in this file, so it counts among the ECO's inputs.
-ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl parasitics.tcl clock_balance.tcl clock_report.tcl)
+ECO_FILES = $(addprefix $(PROJECT_DIR)/flow/,eco.mk eco.tcl port_paths.tcl parasitics.tcl clock_balance.tcl clock_report.tcl split_nets.tcl)
 eco_round = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) \
   ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(if $(4),CORNERS=$(4))
 .PHONY: eco

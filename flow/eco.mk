@@ -17,3 +17,12 @@ export ECO_CLOCK_BALANCE_TOLERANCE = 10
 # repaired negative slack left -13 ps. Pin swaps and logic changes are allowed, since the
 # equivalence proof covers the routed netlist.
 export ECO_SETUP_MARGIN = 20
+
+# long routed nets that get a repeater halfway along in the layout round (flow/split_nets.tcl):
+# loads farther than ECO_SPLIT_DISTANCE um from the driver with a slew over ECO_SPLIT_SLEW ps
+# at SS on the extracted wires. The slew bar is the limit of 320 ps less the flow's slew
+# margin of 20 %. About 40 nets between the intake and the sizer, 190 to 210 um apart across
+# the LLID store, were over it, and a 100 um half of such a net stays well under the bar.
+export ECO_SPLIT_DISTANCE = 120
+export ECO_SPLIT_SLEW = 256
+export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L

@@ -177,6 +177,15 @@ if {$mode eq "layout"} {
   }
 }
 
+# cut the long routed nets whose wire sets the slew (flow/split_nets.tcl)
+# Judged on the extracted wires, before any repair here changes them.
+if {$mode eq "layout"} {
+  source [file join [file dirname [info script]] split_nets.tcl]
+  set repeaters [split_long_nets $::env(ECO_SPLIT_DISTANCE) $::env(ECO_SPLIT_SLEW) $::env(ECO_SPLIT_BUFFER)]
+} else {
+  set repeaters {}
+}
+
 # repair hold, and in the layout constraints slew, load and setup
 # The layout constraints time func and, with the group clocks aligned, capture. Shift is a
 # round of its own because its staggered clocks open other hold paths.
@@ -243,6 +252,9 @@ foreach inst $kept {
 }
 foreach net $port_nets {
   $net setDoNotTouch 0
+}
+foreach repeater $repeaters {
+  unset_dont_touch $repeater
 }
 read_routed_parasitics $spef $::env(CORNERS)
 report_modes "$mode after the round"
