@@ -175,6 +175,18 @@ if {$mode eq "layout"} {
   foreach inst $roots {
     $inst setDoNotTouch 1
   }
+
+  # read the constraints again on the balanced tree
+  # The port budgets take their reference register, the one nearest the mean arrival, when the
+  # constraints are read. Read before the balance, they kept a register that the balance had
+  # moved off the mean: on b30 the round read +1.0 ps at SS where the same constraints read on
+  # the final tree gave -1.0 ps, and sign-off -2.4 ps, from rpt_valid to the intake's skid
+  # register. The hold margins on pins are set again with them.
+  read_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_HOLD_MARGIN)}] $port_clock_pins
+  report_modes "$mode on the balanced tree"
 }
 
 # cut the long routed nets whose wire sets the slew (flow/split_nets.tcl)
@@ -258,5 +270,11 @@ foreach repeater $repeaters {
 }
 read_routed_parasitics $spef $::env(CORNERS)
 report_modes "$mode after the round"
+if {$mode eq "layout"} {
+  # the constraints read once more on the routed tree, as sign-off reads them
+  read_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  set_propagated_clock [all_clocks]
+  report_modes "$mode after the round, constraints read on the routed tree"
+}
 puts "after the round: slew violations [sta::max_slew_violation_count], load violations [sta::max_capacitance_violation_count]"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
