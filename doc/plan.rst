@@ -860,15 +860,28 @@ Timing in the test modes is arranged as follows:
   there does not take the shift-only hold cells out as idle delay.
 * The routed database goes through an ECO stage before the GDS. It repairs
   shift hold in one session for each corner, then balances the group roots,
-  gives every port that meets logic without a buffer a kept port buffer, and
-  repairs slew, load, hold and setup in the layout constraints at both
-  corners. The registers behind functional inputs get 10 ps more hold margin,
+  gives every port that meets logic without a buffer a kept port buffer, cuts
+  each long routed net whose far loads see more than 256 ps of slew at SS with
+  a BUFx12f halfway along, and repairs slew, load, hold and setup in the layout
+  constraints at both corners. The long nets are the 190 to 210 um links
+  between the intake on the west edge and the sizer, across the LLID store;
+  routed round the SRAMs' pins on M5 to M7 they come to 230 to 330 um, and
+  their wire, not their driver, sets the slew (a BUFx24 still gave 0.315 ns).
+  The repeater is asked for halfway along, clear of the SRAMs, which is the
+  pin channel between store banks 3 and 4; that channel is kept free of cells
+  for the SRAMs' wires, so placement puts it in the nearest free rows, above
+  the store at y = 91 to 93 um, and each half of the net runs about 180 um.
+  It keeps its size through the round, since repairs on estimated wires had
+  taken one down to BUFx2. The registers behind functional inputs get 10 ps more hold margin,
   hold repair pads only the ends that miss their margin, and setup repair aims
   at +20 ps at SS. Each round places only new and resized cells and routes
   again the nets whose pins changed. Every round times the wires as extracted,
   with the flow's dont-use list, and reads its constraints after the
   extraction, so that the port budgets take their reference register from the
-  routed clock tree.
+  routed clock tree. The layout round reads them once more after it balances
+  the roots, since the balance moves the mean arrival that the reference
+  register is chosen by: read before it, the round had repaired an input path
+  against a budget 3 ps looser than sign-off's.
   Shift repair leaves the report, grant and MPCP time port paths alone,
   because hold cells there would break their func budgets.
 
