@@ -440,8 +440,23 @@ routed ECO, and from the gate-level simulations of the final netlist.
      - Slew and load are repaired again after hold. The misses behind long
        repeated nets came mainly from the ECO timing estimated wires, and
        from slew repair with the dont-use list unset, which strung HB1xp67
-       cells on an intake net; both are fixed.
+       cells on an intake net; both are fixed. The six misses left on
+       release 1.1 sat at the far end of 200 um nets between the intake and
+       the sizer, routed to 230 to 330 um round the LLID store's pins, where
+       the wire sets the slew. The layout round cuts each such net with a
+       BUFx12f halfway along, which keeps its size through the round (run
+       record "Closure: repeaters on the long nets, and port budgets on the
+       balanced tree").
      - sign-off electrical (slew)
+   * - The layout round of the ECO read its constraints before it balanced
+       the group roots, so the port budgets kept the reference register that
+       the constraints chose on the earlier tree, which the balance had moved
+       off the mean arrival. ``rpt_valid`` to ``u_intake.skid_payload[69]``
+       met by more than 1.0 ps in the round and missed by 2.4 ps in sign-off.
+     - serious
+     - The round reads its constraints again after the balance, and reports
+       slack once more on the routed tree.
+     - sign-off slack (setup in func at SS)
    * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
        than the 16,534 chained flops of the bonded-search netlist, so two
        flops could not be told apart.
