@@ -329,23 +329,23 @@ capture has over 3 ns of setup slack, so they need no timing mode of their own.
 
 The step is meant to be about 250 ps at the typical corner, within 20%. The
 table gives the step between the mean test clock arrivals of neighbouring
-groups on the layout of release 1.1 (``make clock-corners``, run record
-"Closure: scan ports, group balance and the ECO's wires"). The balance buffers
+groups on the layout of release 1.2 (``make clock-corners`` on b31, run record
+"Closure: repeaters on the long nets, and port budgets on the balanced tree"). The balance buffers
 ahead of the group roots take the steps closer together than the lines alone.
 At TT the steps lie within 8% of 250 ps.
 
-.. list-table:: Stagger step between groups, release 1.1 layout
+.. list-table:: Stagger step between groups, release 1.2 layout
    :header-rows: 1
    :widths: 30 70
 
    * - Corner
      - Step (ps), groups 0-1, 1-2, 2-3
    * - SS
-     - 362, 339, 363
+     - 359, 338, 363
    * - TT
-     - 239, 230, 241
+     - 237, 229, 241
    * - FF
-     - 172, 171, 175
+     - 170, 170, 174
 
 Power and bumps
 ===============

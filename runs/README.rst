@@ -237,6 +237,34 @@ the fix.
      - 0
      - 15,220
      - `release-1.1.rst`_
+   * - a0a1d29, b30, repeaters on the long nets, sign-off func (stopped
+       before mutants)
+     - routed, ECO, sign-off extraction
+     - -2.4
+     - -0.0024
+     - +38.0 / +14.0 (func), +14.0 (shift FF), +9.5 (capture FF)
+     - 10
+     - 0
+     - 15,167
+     - `closure-long-nets.rst`_
+   * - b32, hold cells taken off late paths (not landed)
+     - routed, ECO, flow extraction
+     - -37.0
+     - -0.090
+     - +19.3 / +8.2 (flow, ECO margins)
+     - 10
+     - 0
+     - n/a
+     - `closure-long-nets.rst`_
+   * - 167f6e7, b31, release 1.2, sign-off func
+     - routed, ECO, sign-off extraction
+     - +9.0
+     - 0
+     - +38.0 / +14.0 (func), +14.0 (shift FF), +8.4 (capture FF)
+     - 10
+     - 0
+     - 15,162
+     - `release-1.2.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -257,3 +285,5 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _release-1.0.rst: release-1.0.rst
 .. _closure-scan-ports.rst: closure-scan-ports.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _closure-long-nets.rst: closure-long-nets.rst
+.. _release-1.2.rst: release-1.2.rst
