@@ -4,19 +4,19 @@ zastrugi_dba-func,bench_grant_latency_cycles,13
 zastrugi_dba-func,bench_load_end_ns,71929
 zastrugi_dba-func,bench_load_start_ns,64635.1
 zastrugi_dba-func,bench_sweep_cycles,128
-zastrugi_dba-func,cell_area_um2,15220
+zastrugi_dba-func,cell_area_um2,15161.8
 zastrugi_dba-func,core_area_um2,47542.5
 zastrugi_dba-func,die_area_um2,49929.4
 zastrugi_dba-func,excepted_endpoints,17344
 zastrugi_dba-func,exceptions,18
-zastrugi_dba-func,hold_slack_ns,0.007737
+zastrugi_dba-func,hold_slack_ns,0.008378
 zastrugi_dba-func,max_delays_ns,3.409
 zastrugi_dba-func,period_ns,0.909
-zastrugi_dba-func,power_mw,171.753
-zastrugi_dba-func,setup_slack_ns,0.022478
+zastrugi_dba-func,power_mw,171.659
+zastrugi_dba-func,setup_slack_ns,0.009022
 zastrugi_dba-func,synth_cells,85628
 zastrugi_dba-func,timed_endpoints,120955
-zastrugi_dba-func,wire_length_um,1.26548e+06
+zastrugi_dba-func,wire_length_um,1.26746e+06
 zastrugi_dba-shift,bench_grant_interval_cycles,4
 zastrugi_dba-shift,bench_grant_latency_cycles,13
 zastrugi_dba-shift,bench_load_end_ns,71929
