@@ -14,11 +14,13 @@ abstract, SS and FF timing models, netlists, SPEF and the constraints of each
 mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
-The block is not signed off: release 1.1 (commit 17098bf) has open sign-off
-items, which the README lists. Figures marked as release 1.1 come from the
-whole sign-off run of its functional variant, the power and IR run of its
-shift variant and the project's checks of its layout, as the run record
-"Release 1.1" gives them.
+Release 1.2 (commit 167f6e7) passes the whole sign-off of its functional
+power variant (SIGNOFF PASS); the whole run of its shift variant and the
+release runs have not been made, so the block is not yet signed off in both
+variants, and the README lists what stays open. Figures marked as release 1.2
+come from that functional run, the power and IR run of its shift variant and
+the project's checks of its layout, as the run record "Release 1.2" gives
+them.
 
 Pins and budgets
 ================
@@ -396,7 +398,7 @@ drop scales with current. Your chip drop budget must leave that 3% for the
 block. Its measured drop at 1.25 times peak power is the share of the chip's
 budget that the block takes.
 
-.. list-table:: Static IR drop, release 1.1 (estimates, see below)
+.. list-table:: Static IR drop, release 1.2 (estimates, see below)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -412,18 +414,18 @@ budget that the block takes.
      - 11.6 mV, 1.66%
      - 2.08%
      - 69%
-   * - shift, VDD (62.5 mW)
+   * - shift, VDD (62.4 mW)
      - 4.56 mV, 0.65%
      - 0.81%
      - 27%
-   * - shift, VSS (62.5 mW)
+   * - shift, VSS (62.4 mW)
      - 3.72 mV, 0.53%
      - 0.66%
      - 22%
 
 The functional power is that of the full-load window of the testbench's
 workload run, and the shift power that of a checkerboard that toggles all
-scan flops each cycle. Both variants pass their 2.4% bar on the release 1.1 layout. The worst
+scan flops each cycle. Both variants pass their 2.4% bar on the release 1.2 layout. The worst
 points lie at timeline SRAM bank 3 of channel 1 (VDD) and bank 7 of channel 0
 (VSS), in both variants. The drop maps of both variants are part of
 the hand-off (``ir_*.csv`` and ``ir_*.png``).

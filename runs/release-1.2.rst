@@ -47,3 +47,77 @@ Runs
      - 1,148 s
      - power and IR pass: 62.43 mW, VDD 0.65% (4.56 mV), VSS 0.53%
        (3.72 mV)
+   * - ``make handoff``
+     - 127 s
+     - 22 of 22 views: zastrugi_dba.gds 165.9 MiB, hooks 1.7 KiB, LEF
+       72.5 KiB, SS/FF Liberty 1010.5/1017.3 KiB, netlists 17.9/21.4 MiB,
+       SPEF SS/FF/TT 190.8 MiB each, SDC func/shift/capture 5.0/2.4/1.5 KiB,
+       scan chains 900.5 KiB (the same as release 1.1's), four IR maps
+       25.9 KiB with pictures of 4.3 to 4.7 KiB
+   * - sign-off, func, whole, ``--record`` (commit 167f6e7, ``-j 4``)
+     - 9,210 s
+     - **SIGNOFF PASS**, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record; 18 figures written to ``runs/signoff.csv``
+       (excerpt ``runs/signoff-func-1.2.txt``)
+
+Sign-off figures
+----------------
+
+From the whole functional run (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +9.0 ps (``u_timeline.now_reg[7]`` to ``read_at_base[16]``)
+     - +162.5 ps
+     - +236.7 ps
+   * - hold, func
+     - +38.0 ps
+     - +22.6 ps
+     - +14.0 ps
+   * - output hold, func
+     - +153.3 ps
+     - +98.2 ps
+     - +67.7 ps
+   * - setup / hold, shift
+     - +282.9 / +38.0 ps
+     - +1,012.7 / +22.6 ps
+     - +1,389.1 / +14.0 ps
+   * - output hold, shift
+     - +575.8 ps
+     - +433.5 ps
+     - +347.2 ps
+   * - setup / hold, capture
+     - +256.6 / +26.4 ps
+     - +913.7 / +18.3 ps
+     - +1,271.3 / +8.4 ps
+   * - output hold, capture
+     - +148.6 ps
+     - +76.8 ps
+     - +35.4 ps
+   * - worst slew (limit 0.32 ns)
+     - 0.303 ns (``rebuffer2096/A``)
+     - 0.290 ns
+     - 0.283 ns
+
+Power 171.66 mW over the full-load window of the workload run (TT); IR drop
+VDD 2.04% (14.3 mV), VSS 1.66% (11.6 mV); coverage 99.9% of lines and 99.2% of
+branches; mutants 93.3% (28 of 30), control 95% (19 of 20); 105,091 cells,
+cell area 15,161.8 um2, utilization 67.9%; 0 router and 0 DRC violations.
+
+Left open
+---------
+
+* The whole sign-off of the shift power variant, and the ``--release`` runs
+  of both variants, have not been run on this layout.
+* The project's layout check keeps the rows ``layout_insertion`` (458.1 to
+  472.7 ps against 350 ps), ``layout_skew`` (group 2, 31.7 ps against 30 ps)
+  and ``layout_roots`` (group means 14.6 ps apart against 10 ps) open, and
+  ``equiv_link_changed`` stays open in the equivalence runs.
+* The flow's routed setup at SS is 0.0 ps against its goal of +20 ps.
