@@ -43,10 +43,15 @@ Runs
      - stagger steps 359, 338, 363 ps at SS, 237, 229, 241 ps at TT, 170,
        170, 174 ps at FF; 7,952 hold cells, 4.20% of cell area (SRAM inputs
        1.30%, chain links 1.28%)
-   * - sign-off, shift, ``--only power,ir``
+   * - sign-off, shift, ``--only power,ir``, then again with ``--record``
      - 1,148 s
      - power and IR pass: 62.43 mW, VDD 0.65% (4.56 mV), VSS 0.53%
-       (3.72 mV)
+       (3.72 mV); the second run wrote the shift variant's power figure to
+       ``runs/signoff.csv``
+   * - ``make xcheck``, ``check-floorplan``, ``bumps``, ``early``,
+       ``function`` (the remaining steps of ``make ci``)
+     - 22 min in all
+     - pass
    * - ``make handoff``
      - 127 s
      - 22 of 22 views: zastrugi_dba.gds 165.9 MiB, hooks 1.7 KiB, LEF

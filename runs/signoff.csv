@@ -30,7 +30,7 @@ zastrugi_dba-shift,exceptions,18
 zastrugi_dba-shift,hold_slack_ns,-0.10523
 zastrugi_dba-shift,max_delays_ns,3.409
 zastrugi_dba-shift,period_ns,0.909
-zastrugi_dba-shift,power_mw,62.4682
+zastrugi_dba-shift,power_mw,62.4297
 zastrugi_dba-shift,setup_slack_ns,-0.006966
 zastrugi_dba-shift,synth_cells,81193
 zastrugi_dba-shift,timed_endpoints,114034
