@@ -126,3 +126,8 @@ Left open
   and ``layout_roots`` (group means 14.6 ps apart against 10 ps) open, and
   ``equiv_link_changed`` stays open in the equivalence runs.
 * The flow's routed setup at SS is 0.0 ps against its goal of +20 ps.
+
+In ``runs/signoff.csv`` the functional rows and the shift variant's power are
+those of b31; the shift variant's other rows are still those of its whole run
+on the frozen layout (commit aa7cca8), until that variant's whole sign-off runs
+again, which will renew them with ``--record``.
