@@ -92,7 +92,7 @@ Two tries failed before the one that landed:
    * - Try
      - Result
    * - repeaters at every far load, the clock gates' enable pins included
-     - the round stopped (RSZ-3006): a clock gate is kept whole in the ECO,
+     - the round stopped with an error: a clock gate is kept whole in the ECO,
        so its pins may not change nets. Loads in kept cells now stay on the
        driver.
    * - repeaters without a kept size
