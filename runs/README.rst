@@ -265,6 +265,15 @@ the fix.
      - 0
      - 15,162
      - `release-1.2.rst`_
+   * - b31's final database, clock trim by threshold voltage (not landed)
+     - routed, ECO, flow extraction
+     - -1.2 (all 25 swaps), +0.05 (guarded)
+     - n/a
+     - +17.7 / +8.2 (flow, ECO margins), unchanged
+     - 10
+     - n/a
+     - n/a
+     - `closure-clock-trim.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -287,3 +296,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _release-1.1.rst: release-1.1.rst
 .. _closure-long-nets.rst: closure-long-nets.rst
 .. _release-1.2.rst: release-1.2.rst
+.. _closure-clock-trim.rst: closure-clock-trim.rst
