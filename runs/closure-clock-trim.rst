@@ -103,6 +103,13 @@ in the same way. Both clock rows therefore wait on setup margin, which the
 layout lacks: the flow's routed WNS at SS is 0.0 ps against its goal of
 +20 ps (sign-off reads +9.0 ps). The script was not added to the flow, and
 the rows ``layout_skew`` and ``layout_roots`` stay open with this try listed.
+The worst path of release 1.2's functional sign-off (+9.0 ps at SS, from
+``u_timeline.now_reg[7]`` in group 1 to ``u_timeline.read_at_base[16]`` in
+group 2) shows where that margin goes: it carries three hold buffers
+(``hold35400``, ``hold36817``, ``hold35401``, 79 ps together) between the
+timeline's adder stages, and its launch clock (481.4 ps, late) and capture
+clock (414.6 ps, early) share the trunk only up to its fork, so 50.4 ps of
+the cycle goes to the clock after the common path's credit of 16.4 ps.
 A fix at the cause is more setup margin on the timeline's paths from its
 gated registers, after which the same swaps (or a finer balance) can close
 both rows without new routing.
