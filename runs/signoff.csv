@@ -22,16 +22,16 @@ zastrugi_dba-shift,bench_grant_latency_cycles,13
 zastrugi_dba-shift,bench_load_end_ns,71929
 zastrugi_dba-shift,bench_load_start_ns,64635.1
 zastrugi_dba-shift,bench_sweep_cycles,128
-zastrugi_dba-shift,cell_area_um2,14387.9
+zastrugi_dba-shift,cell_area_um2,15161.8
 zastrugi_dba-shift,core_area_um2,47542.5
 zastrugi_dba-shift,die_area_um2,49929.4
-zastrugi_dba-shift,excepted_endpoints,16266
+zastrugi_dba-shift,excepted_endpoints,17344
 zastrugi_dba-shift,exceptions,18
-zastrugi_dba-shift,hold_slack_ns,-0.10523
+zastrugi_dba-shift,hold_slack_ns,0.008378
 zastrugi_dba-shift,max_delays_ns,3.409
 zastrugi_dba-shift,period_ns,0.909
 zastrugi_dba-shift,power_mw,62.4297
-zastrugi_dba-shift,setup_slack_ns,-0.006966
-zastrugi_dba-shift,synth_cells,81193
-zastrugi_dba-shift,timed_endpoints,114034
-zastrugi_dba-shift,wire_length_um,1.2842e+06
+zastrugi_dba-shift,setup_slack_ns,0.009022
+zastrugi_dba-shift,synth_cells,85628
+zastrugi_dba-shift,timed_endpoints,120955
+zastrugi_dba-shift,wire_length_um,1.26746e+06
