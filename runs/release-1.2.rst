@@ -64,6 +64,18 @@ Runs
      - **SIGNOFF PASS**, 28 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults, record; 18 figures written to ``runs/signoff.csv``
        (excerpt ``runs/signoff-func-1.2.txt``)
+   * - sign-off, shift, ``--only design,bench,size,placement,routing,slack,
+       constrained,exceptions --record`` (commit 78fc6dd, whose design,
+       constraint and layout files are those of 167f6e7)
+     - 4,600 s
+     - 8 passed; 17 figures of the shift variant written to
+       ``runs/signoff.csv`` (committed as 729fbbe), so that every row of the
+       record is now b31's
+   * - sign-off, func, whole, ``--release`` (same tree, ``-j 4``)
+     - 8,560 s
+     - **SIGNOFF PASS** with the release bars, 29 passed (the record check
+       compared all 18 figures within 2%); not applicable: frozen, antenna,
+       rebuilt, levels, faults (log ``runs/signoff-func-release-1.2.txt``)
 
 Sign-off figures
 ----------------
@@ -119,15 +131,22 @@ cell area 15,161.8 um2, utilization 67.9%; 0 router and 0 DRC violations.
 Left open
 ---------
 
-* The whole sign-off of the shift power variant, and the ``--release`` runs
-  of both variants, have not been run on this layout.
+* The whole sign-off of the shift power variant (its ``--release`` run) had
+  not ended when this record was written.
+* ``make signoff`` from a clean checkout has not been run on this commit: it
+  rebuilds the layout and then runs the two whole sign-offs one after the
+  other, 2.4 to 2.6 hours each on this machine, about six hours with the
+  rebuild, and it was not run for this release. The release runs above read
+  the build that ``make final`` made from the same files.
 * The project's layout check keeps the rows ``layout_insertion`` (458.1 to
   472.7 ps against 350 ps), ``layout_skew`` (group 2, 31.7 ps against 30 ps)
   and ``layout_roots`` (group means 14.6 ps apart against 10 ps) open, and
-  ``equiv_link_changed`` stays open in the equivalence runs.
+  ``equiv_link_changed`` stays open in the equivalence runs. A trim of the
+  routed tree by threshold voltage was tried for the skew and root rows and
+  cost setup (run record "Closure: clock trim by threshold voltage").
 * The flow's routed setup at SS is 0.0 ps against its goal of +20 ps.
 
-In ``runs/signoff.csv`` the functional rows and the shift variant's power are
-those of b31; the shift variant's other rows are still those of its whole run
-on the frozen layout (commit aa7cca8), until that variant's whole sign-off runs
-again, which will renew them with ``--record``.
+Every row of ``runs/signoff.csv`` is b31's: the functional rows from the
+whole ``--record`` run, the shift variant's power from its ``--only
+power,ir --record`` run and its other figures from the partial ``--record``
+run above.
