@@ -110,6 +110,14 @@ group 2) shows where that margin goes: it carries three hold buffers
 timeline's adder stages, and its launch clock (481.4 ps, late) and capture
 clock (414.6 ps, early) share the trunk only up to its fork, so 50.4 ps of
 the cycle goes to the clock after the common path's credit of 16.4 ps.
+The same holds across the near-critical paths. Of the 697 endpoints that the
+timer lists as the worst of their path groups at SS (func constraints on b31's
+final database, flow extraction; the worst at +1.0 ps), 279 carry hold cells,
+96 ps of them on average; among the worst 25, 17 carry two to four hold cells
+(50 to 163 ps). Hold repair has put its cells on segments that the long paths
+share with the short ones, and the hold demand itself comes largely from the
+clock: each path between groups sees the derates on some 300 ps of tree below
+the trunk's fork on both sides.
 A fix at the cause is more setup margin on the timeline's paths from its
 gated registers, after which the same swaps (or a finer balance) can close
 both rows without new routing.
