@@ -116,7 +116,7 @@ final database, flow extraction; the worst at +1.0 ps), 279 carry hold cells,
 96 ps of them on average; among the worst 25, 17 carry two to four hold cells
 (50 to 163 ps). Hold repair has put its cells on segments that the long paths
 share with the short ones, and the hold demand itself comes largely from the
-clock: each path between groups sees the derates on some 300 ps of tree below
+clock: each path between groups sees the derates on some 350 ps of tree below
 the trunk's fork on both sides.
 A fix at the cause is more setup margin on the timeline's paths from its
 gated registers, after which the same swaps (or a finer balance) can close
