@@ -457,6 +457,17 @@ routed ECO, and from the gate-level simulations of the final netlist.
      - The round reads its constraints again after the balance, and reports
        slack once more on the routed tree.
      - sign-off slack (setup in func at SS)
+   * - Group 2's skew (31.7 ps) and the spread of the group means (14.6 ps)
+       stay over the plan's bars on release 1.2. Its earliest leaves are
+       clock gates that drive one to three registers, and these launch the
+       timeline's critical paths, on which hold repair has also put 50 to
+       163 ps of hold cells.
+     - minor
+     - None in release 1.2. Swapping the early clock cells from LVT to RVT,
+       which needs no new routing, closed the skew but cost setup 0.8 to
+       12.0 ps a cell, and the flow has no setup margin to give (run record
+       "Closure: clock trim by threshold voltage").
+     - ``make check-layout`` (rows ``layout_skew``, ``layout_roots``)
    * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
        than the 16,534 chained flops of the bonded-search netlist, so two
        flops could not be told apart.
