@@ -275,6 +275,16 @@ the fix.
      - 0
      - 15,162
      - `release-1.2.rst`_
+   * - 729fbbe (files of 167f6e7), b31, release 1.2, sign-off shift
+       ``--release``
+     - routed, ECO, sign-off extraction
+     - +9.0
+     - 0
+     - +38.0 / +14.0 (func), +14.0 (shift FF), +8.4 (capture FF)
+     - 10
+     - 0
+     - 15,162
+     - `release-1.2.rst`_
    * - b31's final database, clock trim by threshold voltage (not landed)
      - routed, ECO, flow extraction
      - -1.2 (all 25 swaps), +0.05 (guarded)

@@ -8,6 +8,9 @@ not land are in the run record "Closure: repeaters on the long nets, and port
 budgets on the balanced tree". Later commits change documents, records, the
 pending list and the committed hand-off maps only.
 
+Verdict: the whole sign-off reads **SIGNOFF PASS** with the release bars
+(``--release``) in both power variants, func and shift, on this layout.
+
 Runs
 ----
 
@@ -76,6 +79,15 @@ Runs
      - **SIGNOFF PASS** with the release bars, 29 passed (the record check
        compared all 18 figures within 2%); not applicable: frozen, antenna,
        rebuilt, levels, faults (log ``runs/signoff-func-release-1.2.txt``)
+   * - sign-off, shift, whole, ``--release`` (commit 729fbbe, whose design,
+       constraint and layout files are those of 167f6e7, ``-j 4``)
+     - 7,711 s
+     - **SIGNOFF PASS** with the release bars, 29 passed (the record check
+       compared the variant's figures within 2%); not applicable: frozen,
+       antenna, rebuilt, levels, faults; power 62.43 mW, IR VDD 0.65%
+       (4.56 mV); slack, electrical, gate-level simulation, DRC, LVS and
+       mutants as in the functional run (log
+       ``runs/signoff-shift-release-1.2.txt``)
 
 Sign-off figures
 ----------------
@@ -131,8 +143,6 @@ cell area 15,161.8 um2, utilization 67.9%; 0 router and 0 DRC violations.
 Left open
 ---------
 
-* The whole sign-off of the shift power variant (its ``--release`` run) had
-  not ended when this record was written.
 * ``make signoff`` from a clean checkout has not been run on this commit: it
   rebuilds the layout and then runs the two whole sign-offs one after the
   other, 2.4 to 2.6 hours each on this machine, about six hours with the
