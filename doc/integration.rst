@@ -14,13 +14,12 @@ abstract, SS and FF timing models, netlists, SPEF and the constraints of each
 mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
-Release 1.2 (commit 167f6e7) passes the whole sign-off of its functional
-power variant (SIGNOFF PASS); the whole run of its shift variant and the
-release runs have not been made, so the block is not yet signed off in both
-variants, and the README lists what stays open. Figures marked as release 1.2
-come from that functional run, the power and IR run of its shift variant and
-the project's checks of its layout, as the run record "Release 1.2" gives
-them.
+Release 1.2 (commit 167f6e7) is signed off: its whole sign-off reads
+SIGNOFF PASS with the release bars in both power variants, func and shift.
+The README lists what stays open against the plan's own targets. Figures
+marked as release 1.2 come from those runs, the functional run with
+``--record`` and the project's checks of its layout, as the run record
+"Release 1.2" gives them.
 
 Pins and budgets
 ================
