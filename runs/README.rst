@@ -285,6 +285,16 @@ the fix.
      - 0
      - 15,162
      - `release-1.2.rst`_
+   * - 5ef2440 (files of 167f6e7), clean checkout, ``make signoff`` with
+       ``--release``, func and shift
+     - routed, ECO, sign-off extraction
+     - +9.0
+     - 0
+     - +38.0 / +14.0 (func), +14.0 (shift FF), +8.4 (capture FF)
+     - 10
+     - 0
+     - 15,162
+     - `make-signoff-1.2.rst`_
    * - b31's final database, clock trim by threshold voltage (not landed)
      - routed, ECO, flow extraction
      - -1.2 (all 25 swaps), +0.05 (guarded)
@@ -317,3 +327,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _closure-long-nets.rst: closure-long-nets.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _closure-clock-trim.rst: closure-clock-trim.rst
+.. _make-signoff-1.2.rst: make-signoff-1.2.rst
