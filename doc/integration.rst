@@ -15,8 +15,9 @@ mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
 Release 1.2 (commit 167f6e7) is signed off: its whole sign-off reads
-SIGNOFF PASS with the release bars in both power variants, func and shift.
-The README lists what stays open against the plan's own targets. Figures
+SIGNOFF PASS with the release bars in both power variants, func and shift,
+and ``make signoff`` from a clean checkout rebuilds the same layout and
+passes as well. The README lists what stays open against the plan's own targets. Figures
 marked as release 1.2 come from those runs, the functional run with
 ``--record`` and the project's checks of its layout, as the run record
 "Release 1.2" gives them.

@@ -46,7 +46,7 @@ Report lines
 The functional run, notes left out (``runs/signoff-func.txt`` holds the whole
 excerpt)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (line shortened: no locked copy was found beside that clone)
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules

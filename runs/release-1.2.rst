@@ -143,11 +143,10 @@ cell area 15,161.8 um2, utilization 67.9%; 0 router and 0 DRC violations.
 Left open
 ---------
 
-* ``make signoff`` from a clean checkout has not been run on this commit: it
-  rebuilds the layout and then runs the two whole sign-offs one after the
-  other, 2.4 to 2.6 hours each on this machine, about six hours with the
-  rebuild, and it was not run for this release. The release runs above read
-  the build that ``make final`` made from the same files.
+* ``make signoff`` from a clean checkout was not part of the runs above. It
+  was run later, on commit 5ef2440 with the same design, constraint and
+  layout files, and passed in both variants (run record "Release 1.2: make
+  signoff from a clean checkout").
 * The project's layout check keeps the rows ``layout_insertion`` (458.1 to
   472.7 ps against 350 ps), ``layout_skew`` (group 2, 31.7 ps against 30 ps)
   and ``layout_roots`` (group means 14.6 ps apart against 10 ps) open, and
