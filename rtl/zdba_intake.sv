@@ -125,14 +125,17 @@ module zdba_intake
     end
   end
 
-  // Register the quiet flag, since the fabric side synchronizes it
+  // Register the quiet flag, since the fabric side synchronizes it apart from init_done. The pair
+  // (init_done, quiet) changes one bit at a time, at least one cycle apart: a reset clears init_done
+  // at its first edge and sets quiet from the next, quiet stays 1 through the initialization, and it
+  // falls only when the quiet period ends, so the fabric never sees a state that the core skipped.
   logic quiet_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet_q <= 1'b0;
+      quiet_q <= quiet_q || !init_done_q;
     end else begin
-      quiet_q <= init_done_q && !quiet_over;
+      quiet_q <= !quiet_over;
     end
   end
 
