@@ -853,8 +853,8 @@ package zdba_bench;
       core_step();
     endtask
 
-    // reset both domains and bring the core to the end of its quiet period
-    task bring_up(input logic [31:0] start_time);
+    // reset both domains and wait for the core to become ready, with the time held in the quiet period
+    task boot(input logic [31:0] start_time);
       longint released;
       set_time_mode(TIME_HOLD);
       pins.core_rst_n = 0;
@@ -868,6 +868,11 @@ package zdba_bench;
       released = cycle;
       fab_step(4);
       wait_core_ready(released);
+    endtask
+
+    // reset both domains and bring the core to the end of its quiet period
+    task bring_up(input logic [31:0] start_time);
+      boot(start_time);
       end_quiet();
       reg_expect(STATUS, 32'h1, 32'h7, "STATUS after the quiet period");
       reg_expect(FAB_STATUS, 32'h2DBA_0001, 32'hFFFF_0003, "FAB_STATUS after the quiet period");
@@ -1835,6 +1840,136 @@ package zdba_bench;
       if (!result.error) mirror_write(HORIZON_GUARD, data);
     endtask
 
+    // FAB_STATUS across core resets
+    localparam int STATUS_RESETS = 8;
+
+    // Core cycles from the release of a core reset to the first read of core_ready as 1. The clear of the
+    // LLID store takes 256 of them, and the reset and status synchronizers add about a dozen.
+    localparam int READY_EARLIEST = 256;
+    localparam int READY_LATEST = 290;
+
+    // reads kept up in the quiet period, and the limit while waiting for core_ready
+    localparam int QUIET_READS = 24;
+    localparam int STATUS_READ_LIMIT = 200;
+
+    // Read FAB_STATUS on every fab_clk cycle across a core reset, released once in each eighth of the fab_clk
+    // period. The time is held, so the quiet period never ends and a read of 0x2DBA0001 after quiet has read 1
+    // fails. The reads begin before the reset is asserted, so that the state before it is seen first.
+    task status_across_resets();
+      realtime fab_period;
+      realtime fab_edge;
+      realtime phase;
+      longint released;
+      logic [31:0] value;
+      int steps;
+      int reads;
+      int ready_reads;
+      int ready_cycles;
+      int total;
+      int count [4];
+      bit armed;
+      bit reached;
+      bit quiet_seen;
+      bit ready;
+
+      note("FAB_STATUS across core resets, with the time held in the quiet period");
+      boot(32'h0040_0000);
+
+      // measure fab_clk
+      @(posedge pins.fab_clk);
+      fab_edge = $realtime;
+      @(posedge pins.fab_clk);
+      fab_period = $realtime - fab_edge;
+
+      total = 0;
+      for (int pass = 0; pass < STATUS_RESETS; pass++) begin
+        released = -1;
+        fork
+          // read FAB_STATUS back to back
+          begin
+            pins.ahb_hsel = 1;
+            pins.ahb_haddr = FAB_STATUS;
+            pins.ahb_htrans = 2'b10;
+            pins.ahb_hwrite = 0;
+            pins.ahb_hsize = 3'd2;
+            fab_step();
+            if (sampled_hready !== 1'b1) fail("first FAB_STATUS read of the stream waited");
+            reads = 0;
+            ready_reads = 0;
+            count = '{default: 0};
+            armed = 0;
+            reached = 0;
+            quiet_seen = 0;
+            ready = 0;
+            ready_cycles = -1;
+            while (ready_reads < QUIET_READS && reads < STATUS_READ_LIMIT) begin
+              fab_step();
+              reads++;
+              value = sampled_hrdata;
+              if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0) begin
+                fail($sformatf("reset %0d: FAB_STATUS read %0d waited or answered ERROR", pass, reads));
+                continue;
+              end
+              if ($isunknown(value) || value[31:2] !== {16'h2DBA, 14'd0}) begin
+                fail($sformatf("reset %0d: FAB_STATUS read %0d gives %08h", pass, reads, value));
+                continue;
+              end
+              count[value[1:0]]++;
+              if (value[1:0] == 2'b01 && armed) begin
+                fail($sformatf("reset %0d: FAB_STATUS read %0d gives %08h after quiet read 1 (%0d core cycles after the release)",
+                               pass, reads, value, released < 0 ? -1 : cycle - released));
+              end
+              if (value[1]) armed = 1;
+
+              // reset seen, then quiet during the initialization, then core_ready
+              if (!reached && !value[0]) reached = 1;
+              if (reached && !ready && value[1:0] == 2'b10) quiet_seen = 1;
+              if (reached && !ready && value[0]) begin
+                ready = 1;
+                if (!quiet_seen) fail($sformatf("reset %0d: quiet never read 1 during the initialization", pass));
+                if (released < 0 || cycle - released < READY_EARLIEST || cycle - released > READY_LATEST) begin
+                  fail($sformatf("reset %0d: core_ready read 1 %0d core cycles after the release, expected %0d to %0d",
+                                 pass, released < 0 ? -1 : cycle - released, READY_EARLIEST, READY_LATEST));
+                end
+                ready_cycles = int'(cycle - released);
+              end else if (ready && !value[0]) begin
+                fail($sformatf("reset %0d: core_ready fell again at FAB_STATUS read %0d", pass, reads));
+              end
+              if (ready) ready_reads++;
+            end
+
+            // last data phase
+            ahb_idle();
+            fab_step();
+            if (!reached) fail($sformatf("reset %0d: FAB_STATUS never showed the core reset", pass));
+            if (!ready) fail($sformatf("reset %0d: core_ready never read 1 in %0d reads", pass, reads));
+            total += reads;
+            note($sformatf("reset %0d at %0.3f ns after fab_clk: %0d reads (%0d %0d %0d %0d of 0x2DBA0000..3), ready after %0d cycles",
+                           pass, phase, reads, count[0], count[1], count[2], count[3], ready_cycles));
+          end
+
+          begin
+            fab_step(3);
+
+            // find a core_clk edge in this pass's eighth of the fab_clk period
+            @(posedge pins.fab_clk);
+            fab_edge = $realtime;
+            steps = 0;
+            do begin
+              core_step();
+              steps++;
+              phase = $realtime - fab_edge;
+              phase = phase - fab_period * $floor(phase / fab_period);
+            end while (int'($floor(phase * STATUS_RESETS / fab_period)) != pass && steps < 40);
+            if (steps >= 40) fail($sformatf("reset %0d: no core_clk edge found at its phase", pass));
+            pulse_core_reset(8);
+            released = cycle;
+          end
+        join
+      end
+      note($sformatf("FAB_STATUS checked on %0d back-to-back reads over %0d core resets", total, STATUS_RESETS));
+    endtask
+
     task run_resets();
       ahb_result_t result;
       longint released;
@@ -1984,10 +2119,17 @@ package zdba_bench;
       set_traffic_on(0);
       wait_idle("resets");
       check_counters("resets");
+
+      status_across_resets();
     endtask
 
     // ------------------------------------------------------------------
     // shift: checkerboard on every chain
+
+    // The fill must exceed the longest chain of the layout (1,034 flops), so that every scan flop toggles
+    // on every edge of the window.
+    localparam int SHIFT_FILL_CYCLES = 1100;
+    localparam int SHIFT_WINDOW_CYCLES = 100;
 
     task run_shift();
       real start_ns;
@@ -2001,12 +2143,17 @@ package zdba_bench;
       #1.0;
       pins.scan_en = 1;
       start_ns = $realtime;
-      for (int i = 0; i < 400; i++) begin
+
+      // fill the chains, then the power window
+      for (int i = 0; i <= SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES; i++) begin
         @(posedge pins.scan_clk);
+        if (i == SHIFT_FILL_CYCLES) $display("FIGURE shift_window_start_ns %0.1f", $realtime);
+        if (i == SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES) $display("FIGURE shift_window_end_ns %0.1f", $realtime);
         #1.0;
         pins.scan_in = (i % 2 == 0) ? 16'h5555 : 16'hAAAA;
       end
-      note($sformatf("shifted 400 cycles from %0.1f ns to %0.1f ns", start_ns, $realtime));
+      note($sformatf("shifted %0d fill and %0d window cycles from %0.1f ns to %0.1f ns", SHIFT_FILL_CYCLES,
+                     SHIFT_WINDOW_CYCLES, start_ns, $realtime));
       pins.scan_en = 0;
       repeat (4) @(posedge pins.scan_clk);
       pins.scan_clock_on = 0;
