@@ -55,7 +55,7 @@ delay.
      - 1
      -
      -
-     - fabric clock, 400 MHz, asynchronous to ``core_clk``
+     - fabric clock, 5 to 400 MHz, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -187,7 +187,8 @@ delay.
      - 1
      - fab
      - 1.0 ns
-     - 0 while the slave inserts wait states
+     - 0 while the slave inserts wait states and in the first cycle of an
+       ERROR response, 1 otherwise
    * - ``ahb_hresp``
      - out
      - 1
@@ -413,7 +414,7 @@ a core reset, and the core registers can be read once ``core_ready`` is 1.
    * - 0x0000
      - FAB_STATUS
      - RO
-     - 0x2DBA0000
+     - 0x2DBA0002
      - [31:16] identifier 0x2DBA, [1] quiet, [0] core_ready, both
        synchronized into the fabric domain. Served by the fabric side, so it
        can be read at any time outside a fabric reset.
@@ -427,7 +428,11 @@ a core reset, and the core registers can be read once ``core_ready`` is 1.
      - STATUS
      - RO
      - 0x00000003
-     - [0] init_done, [1] quiet, [2] clipped (sticky)
+     - [0] init_done, [1] quiet, [2] clipped (sticky), set when the sizer
+       clamps a request's L to 448, whether or not its search finds a fit.
+       It is set one cycle after the report takes effect (see Where requests
+       meet), which is 8 cycles after the handshake when the report does not
+       wait.
    * - 0x000C
      - LEAD
      - RW
@@ -485,6 +490,12 @@ STATUS can only be read once the core is ready. Poll FAB_STATUS.core_ready
 instead. STATUS reads 0x00000003 when it first becomes readable and 0x00000001
 once the quiet period has ended.
 
+CNT_REPORTS and CNT_GRANTS count one ``core_clk`` cycle after the handshake at
+their port. CNT_DROPPED and CNT_NOREQ count at the edge at which the report
+takes effect, which for a dropped report is the edge at which its entry would
+be written, and CNT_NOFIT counts 3 to 6 cycles after the search ends (see Where
+requests meet for both).
+
 When no report is in flight and no grant waits at the port, CNT_REPORTS equals
 the sum of CNT_GRANTS, CNT_NOFIT, CNT_DROPPED and CNT_NOREQ, modulo 2^32.
 
@@ -508,20 +519,31 @@ Reset behaviour at the ports
      - 0 (no report has been taken)
      - unchanged
    * - AHB, FAB_STATUS
-     - OKAY, core_ready reads 0
-     - OKAY, core_ready and quiet read 1
+     - OKAY, reads 0x2DBA0002 (quiet 1, core_ready 0)
+     - OKAY, reads 0x2DBA0003 (quiet 1, core_ready 1)
      - ``ahb_hreadyout`` 1, OKAY, nothing is taken
    * - AHB, other addresses
      - ERROR
      - served
      - ``ahb_hreadyout`` 1, OKAY, nothing is taken
 
-The initialization lasts 256 ``core_clk`` cycles after the core reset is
-released. ``core_ready`` reaches FAB_STATUS two or three ``fab_clk`` cycles
-later. The quiet period then lasts until ``mpcp_time`` has advanced 65,536 TQ,
-so every grant sent before the reset has passed before a new report is taken.
-After a core reset every LLID entry, profile and map word is 0, so every LLID is
-disabled until you set it up again.
+``core_ready`` rises 258 to 260 ``core_clk`` cycles after ``core_rst_n``
+rises, because the release passes a two-stage synchronizer and the LLID store
+then takes 256 cycles to clear. The quiet period then lasts until
+``mpcp_time`` has advanced 65,536 TQ, so every grant sent before the reset has
+passed before a new report is taken. After a core reset every LLID entry,
+profile and map word is 0, so every LLID is disabled until you set it up again.
+
+FAB_STATUS reads 0x2DBA0001 once the quiet period has ended. Its two bits pass
+separate synchronizers, so a read can still give the earlier value for two or
+three ``fab_clk`` cycles after the core changes a bit. A core reset clears core_ready at its first
+``core_clk`` edge and sets quiet, if it was 0, at the next. A reset after the
+quiet period can therefore give one read of 0x2DBA0000 between the two
+changes. The core never changes both bits in one cycle, so no other value is
+read. The fabric side learns of a core reset only from core_ready, which stays
+0 for at least 263 ``core_clk`` cycles (239 ns). The lowest ``fab_clk``
+frequency keeps its period (200 ns) shorter than that, so the fabric always
+sees the reset and ends a crossing transfer that the reset interrupted.
 
 During a fabric reset the AHB master is expected to be in reset too. A transfer
 presented then is ignored. A write has no effect, and the read data is not
@@ -575,6 +597,22 @@ The table gives the outcome wherever two requests can meet on one address or
 resource, or states that their order is free. Where the order is free, the
 result is always that of one of the orders, never a mix of the two.
 
+A report takes effect when its LLID entry is written back, 7 ``core_clk``
+cycles after its handshake when nothing waits ahead of it. An access can be
+held in the first stage of the read-modify-write pipeline for up to 7 cycles
+while an earlier access to the same LLID or bank completes, and it reaches the
+write-back 6 cycles after it leaves that stage. Refunds, and then LLID accesses
+from AHB, take the stage ahead of a waiting report. Besides the access already
+in the stage, at most 9 refunds and 5 LLID accesses (they come at most once in
+23 cycles) can go ahead of a report. With its own hold that makes 16 holds, so
+a report takes effect at most 16 x 7 + 6 = 118 cycles after its handshake. A
+search ends 3 cycles after it reads its last window, and its refund takes
+effect 10 to 25 cycles later. An AHB access takes effect between its address
+phase and the end of its data phase. A report uses the profile words as they
+stand 4 cycles before its entry is written back, and its search uses LEAD as it
+stands one cycle and HORIZON_GUARD as it stands two cycles before its first
+read.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -590,7 +628,7 @@ result is always that of one of the orders, never a mix of the two.
        AHB read returns the entry with every earlier access applied.
    * - Two reports for one LLID in adjacent cycles
      - Both can be taken. The second waits until the first has written the entry
-       back (its read comes 6 cycles after the first's) and then sees the
+       back (its read comes 7 cycles after the first's) and then sees the
        first's credits and last update time. Its elapsed time counts from the
        first report's timestamp, and is 0 if its own timestamp is older.
    * - Refund and a new report on one LLID
@@ -650,7 +688,7 @@ result is always that of one of the orders, never a mix of the two.
    * - CTRL.sched_enable set to 0 with reports in flight
      - ``rpt_ready`` falls. Every report already taken is completed and can
        still give a grant.
-   * - STATUS.clipped set by a grant at the edge at which CTRL[8] clears it
-     - The bit stays set, so no clipped grant goes unseen.
+   * - STATUS.clipped set by a clamp at the edge at which CTRL[8] clears it
+     - The bit stays set, so no clamp goes unseen.
    * - Counter read while the counter changes
      - The value before or after the change. The order is free.

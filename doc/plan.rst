@@ -159,7 +159,11 @@ pointer is set to the word behind the current time. Grants sent before the
 reset can still be outstanding at the ONUs, and the cleared map no longer shows
 them. The core therefore keeps ``rpt_ready`` low until ``mpcp_time`` has
 advanced at least 65,536 TQ past its value when ``core_ready`` rose (signed
-compare). STATUS.quiet and FAB_STATUS.quiet are 1 during that time. A booked
+compare). A core reset clears ``core_ready`` at its first ``core_clk`` edge,
+and the quiet flag is 1 from the second edge, through the initialization, until
+the quiet period ends, so FAB_STATUS.quiet reads 1 over the whole time (two or
+three ``fab_clk`` cycles behind) and STATUS.quiet, which can only be read once
+``core_ready`` is 1, reads 1 in the quiet period. A booked
 span ends less than 65,472 TQ after the time at which it was booked (see
 `Sizes derived`_), so every grant from before the reset has passed when the
 quiet period ends. The period follows every core reset, the one at power-up
