@@ -16,31 +16,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
-# VDD and VSS bumps each stand on a 50 um pitch, offset by 25 um in x and y, in an array
-# centred on the die with every 16 um pad inside it. The straps above M6 are laid in the
-# phase of the VDD bumps, with VSS half a strap pitch away, so every bump lies on straps of
-# its own net.
+# One array of bump sites on a 50 um pitch, centred on the die with every 16 um pad inside it,
+# VDD and VSS alternating like a checkerboard, so no two bumps stand closer than 50 um. Every
+# column of the array holds bumps of both nets, so the M9 straps are laid a quarter pitch to
+# either side of the bump columns, VDD on one side and VSS on the other, and each pad covers
+# three straps of each net.
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_step [expr {$bump_pitch / 2}]
-set columns [expr {int(floor(($die_x1 - $bump_pad) / $bump_step))}]
-set rows [expr {int(floor(($die_y1 - $bump_pad) / $bump_step))}]
-set bump_x0 [expr {($die_x1 - $columns * $bump_step) / 2}]
-set bump_y0 [expr {($die_y1 - $rows * $bump_step) / 2}]
+set columns [expr {int(floor(($die_x1 - $bump_pad) / $bump_pitch))}]
+set rows [expr {int(floor(($die_y1 - $bump_pad) / $bump_pitch))}]
+set bump_x0 [expr {($die_x1 - $columns * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_y1 - $rows * $bump_pitch) / 2}]
 set bumps {VDD {} VSS {}}
 for {set column 0} {$column <= $columns} {incr column} {
   for {set row 0} {$row <= $rows} {incr row} {
-    set x [expr {$bump_x0 + $column * $bump_step}]
-    set y [expr {$bump_y0 + $row * $bump_step}]
-    if {$column % 2 && $row % 2} {
-      dict lappend bumps VDD [list $x $y]
-    } elseif {!($column % 2) && !($row % 2)} {
-      dict lappend bumps VSS [list $x $y]
-    }
+    set bump [list [expr {$bump_x0 + $column * $bump_pitch}] [expr {$bump_y0 + $row * $bump_pitch}]]
+    dict lappend bumps [expr {($column + $row) % 2 ? "VDD" : "VSS"}] $bump
   }
 }
-set vdd_bump_x [expr {$bump_x0 + $bump_step}]
-set vdd_bump_y [expr {$bump_y0 + $bump_step}]
 
 # write the bumps as voltage sources for the drop analysis
 foreach net {VDD VSS} volts [list $::env(VOLTAGE) 0.0] {
@@ -55,7 +48,7 @@ foreach net {VDD VSS} volts [list $::env(VOLTAGE) 0.0] {
 # offset of the first strap whose centre falls on a given phase of the mesh pitch
 proc mesh_offset {origin phase pitch width} {
   set centre [expr {$phase + $pitch * ceil(($origin + $width / 2 - $phase) / $pitch)}]
-  return [expr {$centre - $origin - $width / 2}]
+  return [expr {$centre - $origin}]
 }
 
 # core grid, whose M9 straps are the block's supply pins
@@ -74,30 +67,31 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7 pairs every 10 um
 # The SRAMs draw their current through the M6 and M7 crossings over them, and one M7 pair in
-# 20 um left the timeline SRAMs 5.5% low.
+# 20 um left the timeline SRAMs 5.5% low. The M7 straps keep the places on which the layout was
+# closed (VDD centred at x = 4.492 + 10i um), because they stand between signal tracks: moving
+# them by 0.27 um, with M8 moved by 1 um, changed the routing and cost 28 ps of setup at SS.
 set m7_pitch 10.0
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset [mesh_offset $core_x0 [expr {fmod($vdd_bump_x, $m7_pitch)}] $m7_pitch $m7_width]
+  -pitch $m7_pitch -offset [mesh_offset $core_x0 4.492 $m7_pitch $m7_width]
 
 # M8 mesh
-# No signal routes above M7, so M8 takes the widest straps that the layer allows. Keep its
-# pitch at 10 um: every added M8 strap puts V7 cuts on the M7 straps, and that small change of
-# M7 blockage moved the whole placement (setup -14.4 ps at SS, hold buffers at 8.0% of area).
-set m8_pitch 10.0
+# No signal routes above M7, so M8 takes the widest straps that the layer allows, as densely as
+# the 1.0 um spacing of wide metal lets them stand. With a bump of each net only every 70 um, the
+# drop spreads across M8 to the timeline SRAMs in the die's corners: with M8 every 10 um they sat
+# 2.5% (VDD) and 2.8% (VSS) low, and every 6 um 2.1% and 2.0%.
+set m8_pitch 6.0
 set m8_width 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset [mesh_offset $core_y0 [expr {fmod($vdd_bump_y, $m8_pitch)}] $m8_pitch $m8_width]
+  -pitch $m8_pitch -offset [mesh_offset $core_y0 2.66 $m8_pitch $m8_width]
 
 # M9 mesh
-# M9 is thin (0.4 ohm a square), and the south timeline SRAMs take their VDD from bumps 20 to
-# 30 um away, so M9 carries nine straps of each net per bump pitch. Because 25 um is 4.5 strap
-# pitches, the VSS straps stand to the VSS bumps as the VDD straps to the VDD bumps, and a pad
-# covers three straps of its net. The width leaves the 1.0 um spacing of wide M9.
+# M9 is thin (0.4 ohm a square) and carries the current from each bump to the M8 straps, so it
+# takes nine straps of each net per bump pitch. The width leaves the 1.0 um spacing of wide M9.
 set m9_pitch [expr {$bump_pitch / 9}]
 set m9_width 1.76
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -pitch $m9_pitch -offset [mesh_offset $core_x0 [expr {fmod($vdd_bump_x, $m9_pitch)}] $m9_pitch $m9_width]
+  -pitch $m9_pitch -offset [mesh_offset $core_x0 [expr {fmod($bump_x0 + $m9_pitch / 4, $m9_pitch)}] $m9_pitch $m9_width]
 
 # vias
 # V6 and V8 cuts are pitched apart further than pdngen's default, which breaks the cut spacing

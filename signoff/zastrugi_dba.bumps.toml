@@ -2,960 +2,492 @@
 # from the grid script's bumps and the power grid of the layout
 [power]
 sources.VDD = [
-  ["M9", 39.442, 35.660],
-  ["M9", 39.442, 37.660],
-  ["M9", 39.442, 39.660],
-  ["M9", 39.442, 41.660],
-  ["M9", 39.442, 43.660],
-  ["M9", 39.442, 45.660],
-  ["M9", 39.442, 47.660],
-  ["M9", 39.442, 49.660],
-  ["M9", 39.442, 51.660],
-  ["M9", 33.886, 35.660],
-  ["M9", 33.886, 37.660],
-  ["M9", 33.886, 39.660],
-  ["M9", 33.886, 41.660],
-  ["M9", 33.886, 43.660],
-  ["M9", 33.886, 45.660],
-  ["M9", 33.886, 47.660],
-  ["M9", 33.886, 49.660],
-  ["M9", 33.886, 51.660],
-  ["M9", 28.330, 35.660],
-  ["M9", 28.330, 37.660],
-  ["M9", 28.330, 39.660],
-  ["M9", 28.330, 41.660],
-  ["M9", 28.330, 43.660],
-  ["M9", 28.330, 45.660],
-  ["M9", 28.330, 47.660],
-  ["M9", 28.330, 49.660],
-  ["M9", 28.330, 51.660],
-  ["M9", 39.442, 85.660],
-  ["M9", 39.442, 87.660],
-  ["M9", 39.442, 89.660],
-  ["M9", 39.442, 91.660],
-  ["M9", 39.442, 93.660],
-  ["M9", 39.442, 95.660],
-  ["M9", 39.442, 97.660],
-  ["M9", 39.442, 99.660],
-  ["M9", 39.442, 101.660],
-  ["M9", 33.886, 85.660],
-  ["M9", 33.886, 87.660],
-  ["M9", 33.886, 89.660],
-  ["M9", 33.886, 91.660],
-  ["M9", 33.886, 93.660],
-  ["M9", 33.886, 95.660],
-  ["M9", 33.886, 97.660],
-  ["M9", 33.886, 99.660],
-  ["M9", 33.886, 101.660],
-  ["M9", 28.330, 85.660],
-  ["M9", 28.330, 87.660],
-  ["M9", 28.330, 89.660],
-  ["M9", 28.330, 91.660],
-  ["M9", 28.330, 93.660],
-  ["M9", 28.330, 95.660],
-  ["M9", 28.330, 97.660],
-  ["M9", 28.330, 99.660],
-  ["M9", 28.330, 101.660],
-  ["M9", 89.446, 35.660],
-  ["M9", 89.446, 37.660],
-  ["M9", 89.446, 39.660],
-  ["M9", 89.446, 41.660],
-  ["M9", 89.446, 43.660],
-  ["M9", 89.446, 45.660],
-  ["M9", 89.446, 47.660],
-  ["M9", 89.446, 49.660],
-  ["M9", 89.446, 51.660],
-  ["M9", 83.890, 35.660],
-  ["M9", 83.890, 37.660],
-  ["M9", 83.890, 39.660],
-  ["M9", 83.890, 41.660],
-  ["M9", 83.890, 43.660],
-  ["M9", 83.890, 45.660],
-  ["M9", 83.890, 47.660],
-  ["M9", 83.890, 49.660],
-  ["M9", 83.890, 51.660],
-  ["M9", 78.334, 35.660],
-  ["M9", 78.334, 37.660],
-  ["M9", 78.334, 39.660],
-  ["M9", 78.334, 41.660],
-  ["M9", 78.334, 43.660],
-  ["M9", 78.334, 45.660],
-  ["M9", 78.334, 47.660],
-  ["M9", 78.334, 49.660],
-  ["M9", 78.334, 51.660],
-  ["M9", 89.446, 85.660],
-  ["M9", 89.446, 87.660],
-  ["M9", 89.446, 89.660],
-  ["M9", 89.446, 91.660],
-  ["M9", 89.446, 93.660],
-  ["M9", 89.446, 95.660],
-  ["M9", 89.446, 97.660],
-  ["M9", 89.446, 99.660],
-  ["M9", 89.446, 101.660],
-  ["M9", 83.890, 85.660],
-  ["M9", 83.890, 87.660],
-  ["M9", 83.890, 89.660],
-  ["M9", 83.890, 91.660],
-  ["M9", 83.890, 93.660],
-  ["M9", 83.890, 95.660],
-  ["M9", 83.890, 97.660],
-  ["M9", 83.890, 99.660],
-  ["M9", 83.890, 101.660],
-  ["M9", 78.334, 85.660],
-  ["M9", 78.334, 87.660],
-  ["M9", 78.334, 89.660],
-  ["M9", 78.334, 91.660],
-  ["M9", 78.334, 93.660],
-  ["M9", 78.334, 95.660],
-  ["M9", 78.334, 97.660],
-  ["M9", 78.334, 99.660],
-  ["M9", 78.334, 101.660],
-  ["M9", 139.450, 35.660],
-  ["M9", 139.450, 37.660],
-  ["M9", 139.450, 39.660],
-  ["M9", 139.450, 41.660],
-  ["M9", 139.450, 43.660],
-  ["M9", 139.450, 45.660],
-  ["M9", 139.450, 47.660],
-  ["M9", 139.450, 49.660],
-  ["M9", 139.450, 51.660],
-  ["M9", 133.894, 35.660],
-  ["M9", 133.894, 37.660],
-  ["M9", 133.894, 39.660],
-  ["M9", 133.894, 41.660],
-  ["M9", 133.894, 43.660],
-  ["M9", 133.894, 45.660],
-  ["M9", 133.894, 47.660],
-  ["M9", 133.894, 49.660],
-  ["M9", 133.894, 51.660],
-  ["M9", 128.338, 35.660],
-  ["M9", 128.338, 37.660],
-  ["M9", 128.338, 39.660],
-  ["M9", 128.338, 41.660],
-  ["M9", 128.338, 43.660],
-  ["M9", 128.338, 45.660],
-  ["M9", 128.338, 47.660],
-  ["M9", 128.338, 49.660],
-  ["M9", 128.338, 51.660],
-  ["M9", 139.450, 85.660],
-  ["M9", 139.450, 87.660],
-  ["M9", 139.450, 89.660],
-  ["M9", 139.450, 91.660],
-  ["M9", 139.450, 93.660],
-  ["M9", 139.450, 95.660],
-  ["M9", 139.450, 97.660],
-  ["M9", 139.450, 99.660],
-  ["M9", 139.450, 101.660],
-  ["M9", 133.894, 85.660],
-  ["M9", 133.894, 87.660],
-  ["M9", 133.894, 89.660],
-  ["M9", 133.894, 91.660],
-  ["M9", 133.894, 93.660],
-  ["M9", 133.894, 95.660],
-  ["M9", 133.894, 97.660],
-  ["M9", 133.894, 99.660],
-  ["M9", 133.894, 101.660],
-  ["M9", 128.338, 85.660],
-  ["M9", 128.338, 87.660],
-  ["M9", 128.338, 89.660],
-  ["M9", 128.338, 91.660],
-  ["M9", 128.338, 93.660],
-  ["M9", 128.338, 95.660],
-  ["M9", 128.338, 97.660],
-  ["M9", 128.338, 99.660],
-  ["M9", 128.338, 101.660],
-  ["M9", 189.454, 35.660],
-  ["M9", 189.454, 37.660],
-  ["M9", 189.454, 39.660],
-  ["M9", 189.454, 41.660],
-  ["M9", 189.454, 43.660],
-  ["M9", 189.454, 45.660],
-  ["M9", 189.454, 47.660],
-  ["M9", 189.454, 49.660],
-  ["M9", 189.454, 51.660],
-  ["M9", 183.898, 35.660],
-  ["M9", 183.898, 37.660],
-  ["M9", 183.898, 39.660],
-  ["M9", 183.898, 41.660],
-  ["M9", 183.898, 43.660],
-  ["M9", 183.898, 45.660],
-  ["M9", 183.898, 47.660],
-  ["M9", 183.898, 49.660],
-  ["M9", 183.898, 51.660],
-  ["M9", 178.342, 35.660],
-  ["M9", 178.342, 37.660],
-  ["M9", 178.342, 39.660],
-  ["M9", 178.342, 41.660],
-  ["M9", 178.342, 43.660],
-  ["M9", 178.342, 45.660],
-  ["M9", 178.342, 47.660],
-  ["M9", 178.342, 49.660],
-  ["M9", 178.342, 51.660],
-  ["M9", 189.454, 85.660],
-  ["M9", 189.454, 87.660],
-  ["M9", 189.454, 89.660],
-  ["M9", 189.454, 91.660],
-  ["M9", 189.454, 93.660],
-  ["M9", 189.454, 95.660],
-  ["M9", 189.454, 97.660],
-  ["M9", 189.454, 99.660],
-  ["M9", 189.454, 101.660],
-  ["M9", 183.898, 85.660],
-  ["M9", 183.898, 87.660],
-  ["M9", 183.898, 89.660],
-  ["M9", 183.898, 91.660],
-  ["M9", 183.898, 93.660],
-  ["M9", 183.898, 95.660],
-  ["M9", 183.898, 97.660],
-  ["M9", 183.898, 99.660],
-  ["M9", 183.898, 101.660],
-  ["M9", 178.342, 85.660],
-  ["M9", 178.342, 87.660],
-  ["M9", 178.342, 89.660],
-  ["M9", 178.342, 91.660],
-  ["M9", 178.342, 93.660],
-  ["M9", 178.342, 95.660],
-  ["M9", 178.342, 97.660],
-  ["M9", 178.342, 99.660],
-  ["M9", 178.342, 101.660],
-  ["M9", 239.458, 35.660],
-  ["M9", 239.458, 37.660],
-  ["M9", 239.458, 39.660],
-  ["M9", 239.458, 41.660],
-  ["M9", 239.458, 43.660],
-  ["M9", 239.458, 45.660],
-  ["M9", 239.458, 47.660],
-  ["M9", 239.458, 49.660],
-  ["M9", 239.458, 51.660],
-  ["M9", 233.902, 35.660],
-  ["M9", 233.902, 37.660],
-  ["M9", 233.902, 39.660],
-  ["M9", 233.902, 41.660],
-  ["M9", 233.902, 43.660],
-  ["M9", 233.902, 45.660],
-  ["M9", 233.902, 47.660],
-  ["M9", 233.902, 49.660],
-  ["M9", 233.902, 51.660],
-  ["M9", 228.346, 35.660],
-  ["M9", 228.346, 37.660],
-  ["M9", 228.346, 39.660],
-  ["M9", 228.346, 41.660],
-  ["M9", 228.346, 43.660],
-  ["M9", 228.346, 45.660],
-  ["M9", 228.346, 47.660],
-  ["M9", 228.346, 49.660],
-  ["M9", 228.346, 51.660],
-  ["M9", 239.458, 85.660],
-  ["M9", 239.458, 87.660],
-  ["M9", 239.458, 89.660],
-  ["M9", 239.458, 91.660],
-  ["M9", 239.458, 93.660],
-  ["M9", 239.458, 95.660],
-  ["M9", 239.458, 97.660],
-  ["M9", 239.458, 99.660],
-  ["M9", 239.458, 101.660],
-  ["M9", 233.902, 85.660],
-  ["M9", 233.902, 87.660],
-  ["M9", 233.902, 89.660],
-  ["M9", 233.902, 91.660],
-  ["M9", 233.902, 93.660],
-  ["M9", 233.902, 95.660],
-  ["M9", 233.902, 97.660],
-  ["M9", 233.902, 99.660],
-  ["M9", 233.902, 101.660],
-  ["M9", 228.346, 85.660],
-  ["M9", 228.346, 87.660],
-  ["M9", 228.346, 89.660],
-  ["M9", 228.346, 91.660],
-  ["M9", 228.346, 93.660],
-  ["M9", 228.346, 95.660],
-  ["M9", 228.346, 97.660],
-  ["M9", 228.346, 99.660],
-  ["M9", 228.346, 101.660],
-  ["M9", 289.462, 35.660],
-  ["M9", 289.462, 37.660],
-  ["M9", 289.462, 39.660],
-  ["M9", 289.462, 41.660],
-  ["M9", 289.462, 43.660],
-  ["M9", 289.462, 45.660],
-  ["M9", 289.462, 47.660],
-  ["M9", 289.462, 49.660],
-  ["M9", 289.462, 51.660],
-  ["M9", 283.906, 35.660],
-  ["M9", 283.906, 37.660],
-  ["M9", 283.906, 39.660],
-  ["M9", 283.906, 41.660],
-  ["M9", 283.906, 43.660],
-  ["M9", 283.906, 45.660],
-  ["M9", 283.906, 47.660],
-  ["M9", 283.906, 49.660],
-  ["M9", 283.906, 51.660],
-  ["M9", 278.350, 35.660],
-  ["M9", 278.350, 37.660],
-  ["M9", 278.350, 39.660],
-  ["M9", 278.350, 41.660],
-  ["M9", 278.350, 43.660],
-  ["M9", 278.350, 45.660],
-  ["M9", 278.350, 47.660],
-  ["M9", 278.350, 49.660],
-  ["M9", 278.350, 51.660],
-  ["M9", 289.462, 85.660],
-  ["M9", 289.462, 87.660],
-  ["M9", 289.462, 89.660],
-  ["M9", 289.462, 91.660],
-  ["M9", 289.462, 93.660],
-  ["M9", 289.462, 95.660],
-  ["M9", 289.462, 97.660],
-  ["M9", 289.462, 99.660],
-  ["M9", 289.462, 101.660],
-  ["M9", 283.906, 85.660],
-  ["M9", 283.906, 87.660],
-  ["M9", 283.906, 89.660],
-  ["M9", 283.906, 91.660],
-  ["M9", 283.906, 93.660],
-  ["M9", 283.906, 95.660],
-  ["M9", 283.906, 97.660],
-  ["M9", 283.906, 99.660],
-  ["M9", 283.906, 101.660],
-  ["M9", 278.350, 85.660],
-  ["M9", 278.350, 87.660],
-  ["M9", 278.350, 89.660],
-  ["M9", 278.350, 91.660],
-  ["M9", 278.350, 93.660],
-  ["M9", 278.350, 95.660],
-  ["M9", 278.350, 97.660],
-  ["M9", 278.350, 99.660],
-  ["M9", 278.350, 101.660],
-  ["M9", 339.466, 35.660],
-  ["M9", 339.466, 37.660],
-  ["M9", 339.466, 39.660],
-  ["M9", 339.466, 41.660],
-  ["M9", 339.466, 43.660],
-  ["M9", 339.466, 45.660],
-  ["M9", 339.466, 47.660],
-  ["M9", 339.466, 49.660],
-  ["M9", 339.466, 51.660],
-  ["M9", 333.910, 35.660],
-  ["M9", 333.910, 37.660],
-  ["M9", 333.910, 39.660],
-  ["M9", 333.910, 41.660],
-  ["M9", 333.910, 43.660],
-  ["M9", 333.910, 45.660],
-  ["M9", 333.910, 47.660],
-  ["M9", 333.910, 49.660],
-  ["M9", 333.910, 51.660],
-  ["M9", 328.354, 35.660],
-  ["M9", 328.354, 37.660],
-  ["M9", 328.354, 39.660],
-  ["M9", 328.354, 41.660],
-  ["M9", 328.354, 43.660],
-  ["M9", 328.354, 45.660],
-  ["M9", 328.354, 47.660],
-  ["M9", 328.354, 49.660],
-  ["M9", 328.354, 51.660],
-  ["M9", 339.466, 85.660],
-  ["M9", 339.466, 87.660],
-  ["M9", 339.466, 89.660],
-  ["M9", 339.466, 91.660],
-  ["M9", 339.466, 93.660],
-  ["M9", 339.466, 95.660],
-  ["M9", 339.466, 97.660],
-  ["M9", 339.466, 99.660],
-  ["M9", 339.466, 101.660],
-  ["M9", 333.910, 85.660],
-  ["M9", 333.910, 87.660],
-  ["M9", 333.910, 89.660],
-  ["M9", 333.910, 91.660],
-  ["M9", 333.910, 93.660],
-  ["M9", 333.910, 95.660],
-  ["M9", 333.910, 97.660],
-  ["M9", 333.910, 99.660],
-  ["M9", 333.910, 101.660],
-  ["M9", 328.354, 85.660],
-  ["M9", 328.354, 87.660],
-  ["M9", 328.354, 89.660],
-  ["M9", 328.354, 91.660],
-  ["M9", 328.354, 93.660],
-  ["M9", 328.354, 95.660],
-  ["M9", 328.354, 97.660],
-  ["M9", 328.354, 99.660],
-  ["M9", 328.354, 101.660],
-  ["M9", 389.470, 35.660],
-  ["M9", 389.470, 37.660],
-  ["M9", 389.470, 39.660],
-  ["M9", 389.470, 41.660],
-  ["M9", 389.470, 43.660],
-  ["M9", 389.470, 45.660],
-  ["M9", 389.470, 47.660],
-  ["M9", 389.470, 49.660],
-  ["M9", 389.470, 51.660],
-  ["M9", 383.914, 35.660],
-  ["M9", 383.914, 37.660],
-  ["M9", 383.914, 39.660],
-  ["M9", 383.914, 41.660],
-  ["M9", 383.914, 43.660],
-  ["M9", 383.914, 45.660],
-  ["M9", 383.914, 47.660],
-  ["M9", 383.914, 49.660],
-  ["M9", 383.914, 51.660],
-  ["M9", 378.358, 35.660],
-  ["M9", 378.358, 37.660],
-  ["M9", 378.358, 39.660],
-  ["M9", 378.358, 41.660],
-  ["M9", 378.358, 43.660],
-  ["M9", 378.358, 45.660],
-  ["M9", 378.358, 47.660],
-  ["M9", 378.358, 49.660],
-  ["M9", 378.358, 51.660],
-  ["M9", 389.470, 85.660],
-  ["M9", 389.470, 87.660],
-  ["M9", 389.470, 89.660],
-  ["M9", 389.470, 91.660],
-  ["M9", 389.470, 93.660],
-  ["M9", 389.470, 95.660],
-  ["M9", 389.470, 97.660],
-  ["M9", 389.470, 99.660],
-  ["M9", 389.470, 101.660],
-  ["M9", 383.914, 85.660],
-  ["M9", 383.914, 87.660],
-  ["M9", 383.914, 89.660],
-  ["M9", 383.914, 91.660],
-  ["M9", 383.914, 93.660],
-  ["M9", 383.914, 95.660],
-  ["M9", 383.914, 97.660],
-  ["M9", 383.914, 99.660],
-  ["M9", 383.914, 101.660],
-  ["M9", 378.358, 85.660],
-  ["M9", 378.358, 87.660],
-  ["M9", 378.358, 89.660],
-  ["M9", 378.358, 91.660],
-  ["M9", 378.358, 93.660],
-  ["M9", 378.358, 95.660],
-  ["M9", 378.358, 97.660],
-  ["M9", 378.358, 99.660],
-  ["M9", 378.358, 101.660],
-  ["M9", 439.474, 35.660],
-  ["M9", 439.474, 37.660],
-  ["M9", 439.474, 39.660],
-  ["M9", 439.474, 41.660],
-  ["M9", 439.474, 43.660],
-  ["M9", 439.474, 45.660],
-  ["M9", 439.474, 47.660],
-  ["M9", 439.474, 49.660],
-  ["M9", 439.474, 51.660],
-  ["M9", 433.918, 35.660],
-  ["M9", 433.918, 37.660],
-  ["M9", 433.918, 39.660],
-  ["M9", 433.918, 41.660],
-  ["M9", 433.918, 43.660],
-  ["M9", 433.918, 45.660],
-  ["M9", 433.918, 47.660],
-  ["M9", 433.918, 49.660],
-  ["M9", 433.918, 51.660],
-  ["M9", 428.362, 35.660],
-  ["M9", 428.362, 37.660],
-  ["M9", 428.362, 39.660],
-  ["M9", 428.362, 41.660],
-  ["M9", 428.362, 43.660],
-  ["M9", 428.362, 45.660],
-  ["M9", 428.362, 47.660],
-  ["M9", 428.362, 49.660],
-  ["M9", 428.362, 51.660],
-  ["M9", 439.474, 85.660],
-  ["M9", 439.474, 87.660],
-  ["M9", 439.474, 89.660],
-  ["M9", 439.474, 91.660],
-  ["M9", 439.474, 93.660],
-  ["M9", 439.474, 95.660],
-  ["M9", 439.474, 97.660],
-  ["M9", 439.474, 99.660],
-  ["M9", 439.474, 101.660],
-  ["M9", 433.918, 85.660],
-  ["M9", 433.918, 87.660],
-  ["M9", 433.918, 89.660],
-  ["M9", 433.918, 91.660],
-  ["M9", 433.918, 93.660],
-  ["M9", 433.918, 95.660],
-  ["M9", 433.918, 97.660],
-  ["M9", 433.918, 99.660],
-  ["M9", 433.918, 101.660],
-  ["M9", 428.362, 85.660],
-  ["M9", 428.362, 87.660],
-  ["M9", 428.362, 89.660],
-  ["M9", 428.362, 91.660],
-  ["M9", 428.362, 93.660],
-  ["M9", 428.362, 95.660],
-  ["M9", 428.362, 97.660],
-  ["M9", 428.362, 99.660],
-  ["M9", 428.362, 101.660]
+  ["M9", 29.210, 73.160],
+  ["M9", 29.210, 75.160],
+  ["M9", 29.210, 77.160],
+  ["M9", 29.210, 79.160],
+  ["M9", 29.210, 81.160],
+  ["M9", 29.210, 83.160],
+  ["M9", 29.210, 85.160],
+  ["M9", 29.210, 87.160],
+  ["M9", 29.210, 89.160],
+  ["M9", 23.654, 73.160],
+  ["M9", 23.654, 75.160],
+  ["M9", 23.654, 77.160],
+  ["M9", 23.654, 79.160],
+  ["M9", 23.654, 81.160],
+  ["M9", 23.654, 83.160],
+  ["M9", 23.654, 85.160],
+  ["M9", 23.654, 87.160],
+  ["M9", 23.654, 89.160],
+  ["M9", 18.098, 73.160],
+  ["M9", 18.098, 75.160],
+  ["M9", 18.098, 77.160],
+  ["M9", 18.098, 79.160],
+  ["M9", 18.098, 81.160],
+  ["M9", 18.098, 83.160],
+  ["M9", 18.098, 85.160],
+  ["M9", 18.098, 87.160],
+  ["M9", 18.098, 89.160],
+  ["M9", 79.214, 23.160],
+  ["M9", 79.214, 25.160],
+  ["M9", 79.214, 27.160],
+  ["M9", 79.214, 29.160],
+  ["M9", 79.214, 31.160],
+  ["M9", 79.214, 33.160],
+  ["M9", 79.214, 35.160],
+  ["M9", 79.214, 37.160],
+  ["M9", 79.214, 39.160],
+  ["M9", 73.658, 23.160],
+  ["M9", 73.658, 25.160],
+  ["M9", 73.658, 27.160],
+  ["M9", 73.658, 29.160],
+  ["M9", 73.658, 31.160],
+  ["M9", 73.658, 33.160],
+  ["M9", 73.658, 35.160],
+  ["M9", 73.658, 37.160],
+  ["M9", 73.658, 39.160],
+  ["M9", 68.102, 23.160],
+  ["M9", 68.102, 25.160],
+  ["M9", 68.102, 27.160],
+  ["M9", 68.102, 29.160],
+  ["M9", 68.102, 31.160],
+  ["M9", 68.102, 33.160],
+  ["M9", 68.102, 35.160],
+  ["M9", 68.102, 37.160],
+  ["M9", 68.102, 39.160],
+  ["M9", 129.218, 73.160],
+  ["M9", 129.218, 75.160],
+  ["M9", 129.218, 77.160],
+  ["M9", 129.218, 79.160],
+  ["M9", 129.218, 81.160],
+  ["M9", 129.218, 83.160],
+  ["M9", 129.218, 85.160],
+  ["M9", 129.218, 87.160],
+  ["M9", 129.218, 89.160],
+  ["M9", 123.662, 73.160],
+  ["M9", 123.662, 75.160],
+  ["M9", 123.662, 77.160],
+  ["M9", 123.662, 79.160],
+  ["M9", 123.662, 81.160],
+  ["M9", 123.662, 83.160],
+  ["M9", 123.662, 85.160],
+  ["M9", 123.662, 87.160],
+  ["M9", 123.662, 89.160],
+  ["M9", 118.106, 73.160],
+  ["M9", 118.106, 75.160],
+  ["M9", 118.106, 77.160],
+  ["M9", 118.106, 79.160],
+  ["M9", 118.106, 81.160],
+  ["M9", 118.106, 83.160],
+  ["M9", 118.106, 85.160],
+  ["M9", 118.106, 87.160],
+  ["M9", 118.106, 89.160],
+  ["M9", 179.222, 23.160],
+  ["M9", 179.222, 25.160],
+  ["M9", 179.222, 27.160],
+  ["M9", 179.222, 29.160],
+  ["M9", 179.222, 31.160],
+  ["M9", 179.222, 33.160],
+  ["M9", 179.222, 35.160],
+  ["M9", 179.222, 37.160],
+  ["M9", 179.222, 39.160],
+  ["M9", 173.666, 23.160],
+  ["M9", 173.666, 25.160],
+  ["M9", 173.666, 27.160],
+  ["M9", 173.666, 29.160],
+  ["M9", 173.666, 31.160],
+  ["M9", 173.666, 33.160],
+  ["M9", 173.666, 35.160],
+  ["M9", 173.666, 37.160],
+  ["M9", 173.666, 39.160],
+  ["M9", 168.110, 23.160],
+  ["M9", 168.110, 25.160],
+  ["M9", 168.110, 27.160],
+  ["M9", 168.110, 29.160],
+  ["M9", 168.110, 31.160],
+  ["M9", 168.110, 33.160],
+  ["M9", 168.110, 35.160],
+  ["M9", 168.110, 37.160],
+  ["M9", 168.110, 39.160],
+  ["M9", 229.226, 73.160],
+  ["M9", 229.226, 75.160],
+  ["M9", 229.226, 77.160],
+  ["M9", 229.226, 79.160],
+  ["M9", 229.226, 81.160],
+  ["M9", 229.226, 83.160],
+  ["M9", 229.226, 85.160],
+  ["M9", 229.226, 87.160],
+  ["M9", 229.226, 89.160],
+  ["M9", 223.670, 73.160],
+  ["M9", 223.670, 75.160],
+  ["M9", 223.670, 77.160],
+  ["M9", 223.670, 79.160],
+  ["M9", 223.670, 81.160],
+  ["M9", 223.670, 83.160],
+  ["M9", 223.670, 85.160],
+  ["M9", 223.670, 87.160],
+  ["M9", 223.670, 89.160],
+  ["M9", 218.114, 73.160],
+  ["M9", 218.114, 75.160],
+  ["M9", 218.114, 77.160],
+  ["M9", 218.114, 79.160],
+  ["M9", 218.114, 81.160],
+  ["M9", 218.114, 83.160],
+  ["M9", 218.114, 85.160],
+  ["M9", 218.114, 87.160],
+  ["M9", 218.114, 89.160],
+  ["M9", 279.230, 23.160],
+  ["M9", 279.230, 25.160],
+  ["M9", 279.230, 27.160],
+  ["M9", 279.230, 29.160],
+  ["M9", 279.230, 31.160],
+  ["M9", 279.230, 33.160],
+  ["M9", 279.230, 35.160],
+  ["M9", 279.230, 37.160],
+  ["M9", 279.230, 39.160],
+  ["M9", 273.674, 23.160],
+  ["M9", 273.674, 25.160],
+  ["M9", 273.674, 27.160],
+  ["M9", 273.674, 29.160],
+  ["M9", 273.674, 31.160],
+  ["M9", 273.674, 33.160],
+  ["M9", 273.674, 35.160],
+  ["M9", 273.674, 37.160],
+  ["M9", 273.674, 39.160],
+  ["M9", 268.118, 23.160],
+  ["M9", 268.118, 25.160],
+  ["M9", 268.118, 27.160],
+  ["M9", 268.118, 29.160],
+  ["M9", 268.118, 31.160],
+  ["M9", 268.118, 33.160],
+  ["M9", 268.118, 35.160],
+  ["M9", 268.118, 37.160],
+  ["M9", 268.118, 39.160],
+  ["M9", 329.234, 73.160],
+  ["M9", 329.234, 75.160],
+  ["M9", 329.234, 77.160],
+  ["M9", 329.234, 79.160],
+  ["M9", 329.234, 81.160],
+  ["M9", 329.234, 83.160],
+  ["M9", 329.234, 85.160],
+  ["M9", 329.234, 87.160],
+  ["M9", 329.234, 89.160],
+  ["M9", 323.678, 73.160],
+  ["M9", 323.678, 75.160],
+  ["M9", 323.678, 77.160],
+  ["M9", 323.678, 79.160],
+  ["M9", 323.678, 81.160],
+  ["M9", 323.678, 83.160],
+  ["M9", 323.678, 85.160],
+  ["M9", 323.678, 87.160],
+  ["M9", 323.678, 89.160],
+  ["M9", 318.122, 73.160],
+  ["M9", 318.122, 75.160],
+  ["M9", 318.122, 77.160],
+  ["M9", 318.122, 79.160],
+  ["M9", 318.122, 81.160],
+  ["M9", 318.122, 83.160],
+  ["M9", 318.122, 85.160],
+  ["M9", 318.122, 87.160],
+  ["M9", 318.122, 89.160],
+  ["M9", 379.238, 23.160],
+  ["M9", 379.238, 25.160],
+  ["M9", 379.238, 27.160],
+  ["M9", 379.238, 29.160],
+  ["M9", 379.238, 31.160],
+  ["M9", 379.238, 33.160],
+  ["M9", 379.238, 35.160],
+  ["M9", 379.238, 37.160],
+  ["M9", 379.238, 39.160],
+  ["M9", 373.682, 23.160],
+  ["M9", 373.682, 25.160],
+  ["M9", 373.682, 27.160],
+  ["M9", 373.682, 29.160],
+  ["M9", 373.682, 31.160],
+  ["M9", 373.682, 33.160],
+  ["M9", 373.682, 35.160],
+  ["M9", 373.682, 37.160],
+  ["M9", 373.682, 39.160],
+  ["M9", 368.126, 23.160],
+  ["M9", 368.126, 25.160],
+  ["M9", 368.126, 27.160],
+  ["M9", 368.126, 29.160],
+  ["M9", 368.126, 31.160],
+  ["M9", 368.126, 33.160],
+  ["M9", 368.126, 35.160],
+  ["M9", 368.126, 37.160],
+  ["M9", 368.126, 39.160],
+  ["M9", 429.242, 73.160],
+  ["M9", 429.242, 75.160],
+  ["M9", 429.242, 77.160],
+  ["M9", 429.242, 79.160],
+  ["M9", 429.242, 81.160],
+  ["M9", 429.242, 83.160],
+  ["M9", 429.242, 85.160],
+  ["M9", 429.242, 87.160],
+  ["M9", 429.242, 89.160],
+  ["M9", 423.686, 73.160],
+  ["M9", 423.686, 75.160],
+  ["M9", 423.686, 77.160],
+  ["M9", 423.686, 79.160],
+  ["M9", 423.686, 81.160],
+  ["M9", 423.686, 83.160],
+  ["M9", 423.686, 85.160],
+  ["M9", 423.686, 87.160],
+  ["M9", 423.686, 89.160],
+  ["M9", 418.130, 73.160],
+  ["M9", 418.130, 75.160],
+  ["M9", 418.130, 77.160],
+  ["M9", 418.130, 79.160],
+  ["M9", 418.130, 81.160],
+  ["M9", 418.130, 83.160],
+  ["M9", 418.130, 85.160],
+  ["M9", 418.130, 87.160],
+  ["M9", 418.130, 89.160]
 ]
 sources.VSS = [
-  ["M9", 14.440, 10.660],
-  ["M9", 14.440, 12.660],
-  ["M9", 14.440, 14.660],
-  ["M9", 14.440, 16.660],
-  ["M9", 14.440, 18.660],
-  ["M9", 14.440, 20.660],
-  ["M9", 14.440, 22.660],
-  ["M9", 14.440, 24.660],
-  ["M9", 14.440, 26.660],
-  ["M9", 8.884, 10.660],
-  ["M9", 8.884, 12.660],
-  ["M9", 8.884, 14.660],
-  ["M9", 8.884, 16.660],
-  ["M9", 8.884, 18.660],
-  ["M9", 8.884, 20.660],
-  ["M9", 8.884, 22.660],
-  ["M9", 8.884, 24.660],
-  ["M9", 8.884, 26.660],
-  ["M9", 14.440, 60.660],
-  ["M9", 14.440, 62.660],
-  ["M9", 14.440, 64.660],
-  ["M9", 14.440, 66.660],
-  ["M9", 14.440, 68.660],
-  ["M9", 14.440, 70.660],
-  ["M9", 14.440, 72.660],
-  ["M9", 14.440, 74.660],
-  ["M9", 14.440, 76.660],
-  ["M9", 8.884, 60.660],
-  ["M9", 8.884, 62.660],
-  ["M9", 8.884, 64.660],
-  ["M9", 8.884, 66.660],
-  ["M9", 8.884, 68.660],
-  ["M9", 8.884, 70.660],
-  ["M9", 8.884, 72.660],
-  ["M9", 8.884, 74.660],
-  ["M9", 8.884, 76.660],
-  ["M9", 64.444, 10.660],
-  ["M9", 64.444, 12.660],
-  ["M9", 64.444, 14.660],
-  ["M9", 64.444, 16.660],
-  ["M9", 64.444, 18.660],
-  ["M9", 64.444, 20.660],
-  ["M9", 64.444, 22.660],
-  ["M9", 64.444, 24.660],
-  ["M9", 64.444, 26.660],
-  ["M9", 58.888, 10.660],
-  ["M9", 58.888, 12.660],
-  ["M9", 58.888, 14.660],
-  ["M9", 58.888, 16.660],
-  ["M9", 58.888, 18.660],
-  ["M9", 58.888, 20.660],
-  ["M9", 58.888, 22.660],
-  ["M9", 58.888, 24.660],
-  ["M9", 58.888, 26.660],
-  ["M9", 53.332, 10.660],
-  ["M9", 53.332, 12.660],
-  ["M9", 53.332, 14.660],
-  ["M9", 53.332, 16.660],
-  ["M9", 53.332, 18.660],
-  ["M9", 53.332, 20.660],
-  ["M9", 53.332, 22.660],
-  ["M9", 53.332, 24.660],
-  ["M9", 53.332, 26.660],
-  ["M9", 64.444, 60.660],
-  ["M9", 64.444, 62.660],
-  ["M9", 64.444, 64.660],
-  ["M9", 64.444, 66.660],
-  ["M9", 64.444, 68.660],
-  ["M9", 64.444, 70.660],
-  ["M9", 64.444, 72.660],
-  ["M9", 64.444, 74.660],
-  ["M9", 64.444, 76.660],
-  ["M9", 58.888, 60.660],
-  ["M9", 58.888, 62.660],
-  ["M9", 58.888, 64.660],
-  ["M9", 58.888, 66.660],
-  ["M9", 58.888, 68.660],
-  ["M9", 58.888, 70.660],
-  ["M9", 58.888, 72.660],
-  ["M9", 58.888, 74.660],
-  ["M9", 58.888, 76.660],
-  ["M9", 53.332, 60.660],
-  ["M9", 53.332, 62.660],
-  ["M9", 53.332, 64.660],
-  ["M9", 53.332, 66.660],
-  ["M9", 53.332, 68.660],
-  ["M9", 53.332, 70.660],
-  ["M9", 53.332, 72.660],
-  ["M9", 53.332, 74.660],
-  ["M9", 53.332, 76.660],
-  ["M9", 114.448, 10.660],
-  ["M9", 114.448, 12.660],
-  ["M9", 114.448, 14.660],
-  ["M9", 114.448, 16.660],
-  ["M9", 114.448, 18.660],
-  ["M9", 114.448, 20.660],
-  ["M9", 114.448, 22.660],
-  ["M9", 114.448, 24.660],
-  ["M9", 114.448, 26.660],
-  ["M9", 108.892, 10.660],
-  ["M9", 108.892, 12.660],
-  ["M9", 108.892, 14.660],
-  ["M9", 108.892, 16.660],
-  ["M9", 108.892, 18.660],
-  ["M9", 108.892, 20.660],
-  ["M9", 108.892, 22.660],
-  ["M9", 108.892, 24.660],
-  ["M9", 108.892, 26.660],
-  ["M9", 103.336, 10.660],
-  ["M9", 103.336, 12.660],
-  ["M9", 103.336, 14.660],
-  ["M9", 103.336, 16.660],
-  ["M9", 103.336, 18.660],
-  ["M9", 103.336, 20.660],
-  ["M9", 103.336, 22.660],
-  ["M9", 103.336, 24.660],
-  ["M9", 103.336, 26.660],
-  ["M9", 114.448, 60.660],
-  ["M9", 114.448, 62.660],
-  ["M9", 114.448, 64.660],
-  ["M9", 114.448, 66.660],
-  ["M9", 114.448, 68.660],
-  ["M9", 114.448, 70.660],
-  ["M9", 114.448, 72.660],
-  ["M9", 114.448, 74.660],
-  ["M9", 114.448, 76.660],
-  ["M9", 108.892, 60.660],
-  ["M9", 108.892, 62.660],
-  ["M9", 108.892, 64.660],
-  ["M9", 108.892, 66.660],
-  ["M9", 108.892, 68.660],
-  ["M9", 108.892, 70.660],
-  ["M9", 108.892, 72.660],
-  ["M9", 108.892, 74.660],
-  ["M9", 108.892, 76.660],
-  ["M9", 103.336, 60.660],
-  ["M9", 103.336, 62.660],
-  ["M9", 103.336, 64.660],
-  ["M9", 103.336, 66.660],
-  ["M9", 103.336, 68.660],
-  ["M9", 103.336, 70.660],
-  ["M9", 103.336, 72.660],
-  ["M9", 103.336, 74.660],
-  ["M9", 103.336, 76.660],
-  ["M9", 164.452, 10.660],
-  ["M9", 164.452, 12.660],
-  ["M9", 164.452, 14.660],
-  ["M9", 164.452, 16.660],
-  ["M9", 164.452, 18.660],
-  ["M9", 164.452, 20.660],
-  ["M9", 164.452, 22.660],
-  ["M9", 164.452, 24.660],
-  ["M9", 164.452, 26.660],
-  ["M9", 158.896, 10.660],
-  ["M9", 158.896, 12.660],
-  ["M9", 158.896, 14.660],
-  ["M9", 158.896, 16.660],
-  ["M9", 158.896, 18.660],
-  ["M9", 158.896, 20.660],
-  ["M9", 158.896, 22.660],
-  ["M9", 158.896, 24.660],
-  ["M9", 158.896, 26.660],
-  ["M9", 153.340, 10.660],
-  ["M9", 153.340, 12.660],
-  ["M9", 153.340, 14.660],
-  ["M9", 153.340, 16.660],
-  ["M9", 153.340, 18.660],
-  ["M9", 153.340, 20.660],
-  ["M9", 153.340, 22.660],
-  ["M9", 153.340, 24.660],
-  ["M9", 153.340, 26.660],
-  ["M9", 164.452, 60.660],
-  ["M9", 164.452, 62.660],
-  ["M9", 164.452, 64.660],
-  ["M9", 164.452, 66.660],
-  ["M9", 164.452, 68.660],
-  ["M9", 164.452, 70.660],
-  ["M9", 164.452, 72.660],
-  ["M9", 164.452, 74.660],
-  ["M9", 164.452, 76.660],
-  ["M9", 158.896, 60.660],
-  ["M9", 158.896, 62.660],
-  ["M9", 158.896, 64.660],
-  ["M9", 158.896, 66.660],
-  ["M9", 158.896, 68.660],
-  ["M9", 158.896, 70.660],
-  ["M9", 158.896, 72.660],
-  ["M9", 158.896, 74.660],
-  ["M9", 158.896, 76.660],
-  ["M9", 153.340, 60.660],
-  ["M9", 153.340, 62.660],
-  ["M9", 153.340, 64.660],
-  ["M9", 153.340, 66.660],
-  ["M9", 153.340, 68.660],
-  ["M9", 153.340, 70.660],
-  ["M9", 153.340, 72.660],
-  ["M9", 153.340, 74.660],
-  ["M9", 153.340, 76.660],
-  ["M9", 214.456, 10.660],
-  ["M9", 214.456, 12.660],
-  ["M9", 214.456, 14.660],
-  ["M9", 214.456, 16.660],
-  ["M9", 214.456, 18.660],
-  ["M9", 214.456, 20.660],
-  ["M9", 214.456, 22.660],
-  ["M9", 214.456, 24.660],
-  ["M9", 214.456, 26.660],
-  ["M9", 208.900, 10.660],
-  ["M9", 208.900, 12.660],
-  ["M9", 208.900, 14.660],
-  ["M9", 208.900, 16.660],
-  ["M9", 208.900, 18.660],
-  ["M9", 208.900, 20.660],
-  ["M9", 208.900, 22.660],
-  ["M9", 208.900, 24.660],
-  ["M9", 208.900, 26.660],
-  ["M9", 203.344, 10.660],
-  ["M9", 203.344, 12.660],
-  ["M9", 203.344, 14.660],
-  ["M9", 203.344, 16.660],
-  ["M9", 203.344, 18.660],
-  ["M9", 203.344, 20.660],
-  ["M9", 203.344, 22.660],
-  ["M9", 203.344, 24.660],
-  ["M9", 203.344, 26.660],
-  ["M9", 214.456, 60.660],
-  ["M9", 214.456, 62.660],
-  ["M9", 214.456, 64.660],
-  ["M9", 214.456, 66.660],
-  ["M9", 214.456, 68.660],
-  ["M9", 214.456, 70.660],
-  ["M9", 214.456, 72.660],
-  ["M9", 214.456, 74.660],
-  ["M9", 214.456, 76.660],
-  ["M9", 208.900, 60.660],
-  ["M9", 208.900, 62.660],
-  ["M9", 208.900, 64.660],
-  ["M9", 208.900, 66.660],
-  ["M9", 208.900, 68.660],
-  ["M9", 208.900, 70.660],
-  ["M9", 208.900, 72.660],
-  ["M9", 208.900, 74.660],
-  ["M9", 208.900, 76.660],
-  ["M9", 203.344, 60.660],
-  ["M9", 203.344, 62.660],
-  ["M9", 203.344, 64.660],
-  ["M9", 203.344, 66.660],
-  ["M9", 203.344, 68.660],
-  ["M9", 203.344, 70.660],
-  ["M9", 203.344, 72.660],
-  ["M9", 203.344, 74.660],
-  ["M9", 203.344, 76.660],
-  ["M9", 264.460, 10.660],
-  ["M9", 264.460, 12.660],
-  ["M9", 264.460, 14.660],
-  ["M9", 264.460, 16.660],
-  ["M9", 264.460, 18.660],
-  ["M9", 264.460, 20.660],
-  ["M9", 264.460, 22.660],
-  ["M9", 264.460, 24.660],
-  ["M9", 264.460, 26.660],
-  ["M9", 258.904, 10.660],
-  ["M9", 258.904, 12.660],
-  ["M9", 258.904, 14.660],
-  ["M9", 258.904, 16.660],
-  ["M9", 258.904, 18.660],
-  ["M9", 258.904, 20.660],
-  ["M9", 258.904, 22.660],
-  ["M9", 258.904, 24.660],
-  ["M9", 258.904, 26.660],
-  ["M9", 253.348, 10.660],
-  ["M9", 253.348, 12.660],
-  ["M9", 253.348, 14.660],
-  ["M9", 253.348, 16.660],
-  ["M9", 253.348, 18.660],
-  ["M9", 253.348, 20.660],
-  ["M9", 253.348, 22.660],
-  ["M9", 253.348, 24.660],
-  ["M9", 253.348, 26.660],
-  ["M9", 264.460, 60.660],
-  ["M9", 264.460, 62.660],
-  ["M9", 264.460, 64.660],
-  ["M9", 264.460, 66.660],
-  ["M9", 264.460, 68.660],
-  ["M9", 264.460, 70.660],
-  ["M9", 264.460, 72.660],
-  ["M9", 264.460, 74.660],
-  ["M9", 264.460, 76.660],
-  ["M9", 258.904, 60.660],
-  ["M9", 258.904, 62.660],
-  ["M9", 258.904, 64.660],
-  ["M9", 258.904, 66.660],
-  ["M9", 258.904, 68.660],
-  ["M9", 258.904, 70.660],
-  ["M9", 258.904, 72.660],
-  ["M9", 258.904, 74.660],
-  ["M9", 258.904, 76.660],
-  ["M9", 253.348, 60.660],
-  ["M9", 253.348, 62.660],
-  ["M9", 253.348, 64.660],
-  ["M9", 253.348, 66.660],
-  ["M9", 253.348, 68.660],
-  ["M9", 253.348, 70.660],
-  ["M9", 253.348, 72.660],
-  ["M9", 253.348, 74.660],
-  ["M9", 253.348, 76.660],
-  ["M9", 314.464, 10.660],
-  ["M9", 314.464, 12.660],
-  ["M9", 314.464, 14.660],
-  ["M9", 314.464, 16.660],
-  ["M9", 314.464, 18.660],
-  ["M9", 314.464, 20.660],
-  ["M9", 314.464, 22.660],
-  ["M9", 314.464, 24.660],
-  ["M9", 314.464, 26.660],
-  ["M9", 308.908, 10.660],
-  ["M9", 308.908, 12.660],
-  ["M9", 308.908, 14.660],
-  ["M9", 308.908, 16.660],
-  ["M9", 308.908, 18.660],
-  ["M9", 308.908, 20.660],
-  ["M9", 308.908, 22.660],
-  ["M9", 308.908, 24.660],
-  ["M9", 308.908, 26.660],
-  ["M9", 303.352, 10.660],
-  ["M9", 303.352, 12.660],
-  ["M9", 303.352, 14.660],
-  ["M9", 303.352, 16.660],
-  ["M9", 303.352, 18.660],
-  ["M9", 303.352, 20.660],
-  ["M9", 303.352, 22.660],
-  ["M9", 303.352, 24.660],
-  ["M9", 303.352, 26.660],
-  ["M9", 314.464, 60.660],
-  ["M9", 314.464, 62.660],
-  ["M9", 314.464, 64.660],
-  ["M9", 314.464, 66.660],
-  ["M9", 314.464, 68.660],
-  ["M9", 314.464, 70.660],
-  ["M9", 314.464, 72.660],
-  ["M9", 314.464, 74.660],
-  ["M9", 314.464, 76.660],
-  ["M9", 308.908, 60.660],
-  ["M9", 308.908, 62.660],
-  ["M9", 308.908, 64.660],
-  ["M9", 308.908, 66.660],
-  ["M9", 308.908, 68.660],
-  ["M9", 308.908, 70.660],
-  ["M9", 308.908, 72.660],
-  ["M9", 308.908, 74.660],
-  ["M9", 308.908, 76.660],
-  ["M9", 303.352, 60.660],
-  ["M9", 303.352, 62.660],
-  ["M9", 303.352, 64.660],
-  ["M9", 303.352, 66.660],
-  ["M9", 303.352, 68.660],
-  ["M9", 303.352, 70.660],
-  ["M9", 303.352, 72.660],
-  ["M9", 303.352, 74.660],
-  ["M9", 303.352, 76.660],
-  ["M9", 364.468, 10.660],
-  ["M9", 364.468, 12.660],
-  ["M9", 364.468, 14.660],
-  ["M9", 364.468, 16.660],
-  ["M9", 364.468, 18.660],
-  ["M9", 364.468, 20.660],
-  ["M9", 364.468, 22.660],
-  ["M9", 364.468, 24.660],
-  ["M9", 364.468, 26.660],
-  ["M9", 358.912, 10.660],
-  ["M9", 358.912, 12.660],
-  ["M9", 358.912, 14.660],
-  ["M9", 358.912, 16.660],
-  ["M9", 358.912, 18.660],
-  ["M9", 358.912, 20.660],
-  ["M9", 358.912, 22.660],
-  ["M9", 358.912, 24.660],
-  ["M9", 358.912, 26.660],
-  ["M9", 353.356, 10.660],
-  ["M9", 353.356, 12.660],
-  ["M9", 353.356, 14.660],
-  ["M9", 353.356, 16.660],
-  ["M9", 353.356, 18.660],
-  ["M9", 353.356, 20.660],
-  ["M9", 353.356, 22.660],
-  ["M9", 353.356, 24.660],
-  ["M9", 353.356, 26.660],
-  ["M9", 364.468, 60.660],
-  ["M9", 364.468, 62.660],
-  ["M9", 364.468, 64.660],
-  ["M9", 364.468, 66.660],
-  ["M9", 364.468, 68.660],
-  ["M9", 364.468, 70.660],
-  ["M9", 364.468, 72.660],
-  ["M9", 364.468, 74.660],
-  ["M9", 364.468, 76.660],
-  ["M9", 358.912, 60.660],
-  ["M9", 358.912, 62.660],
-  ["M9", 358.912, 64.660],
-  ["M9", 358.912, 66.660],
-  ["M9", 358.912, 68.660],
-  ["M9", 358.912, 70.660],
-  ["M9", 358.912, 72.660],
-  ["M9", 358.912, 74.660],
-  ["M9", 358.912, 76.660],
-  ["M9", 353.356, 60.660],
-  ["M9", 353.356, 62.660],
-  ["M9", 353.356, 64.660],
-  ["M9", 353.356, 66.660],
-  ["M9", 353.356, 68.660],
-  ["M9", 353.356, 70.660],
-  ["M9", 353.356, 72.660],
-  ["M9", 353.356, 74.660],
-  ["M9", 353.356, 76.660],
-  ["M9", 414.472, 10.660],
-  ["M9", 414.472, 12.660],
-  ["M9", 414.472, 14.660],
-  ["M9", 414.472, 16.660],
-  ["M9", 414.472, 18.660],
-  ["M9", 414.472, 20.660],
-  ["M9", 414.472, 22.660],
-  ["M9", 414.472, 24.660],
-  ["M9", 414.472, 26.660],
-  ["M9", 408.916, 10.660],
-  ["M9", 408.916, 12.660],
-  ["M9", 408.916, 14.660],
-  ["M9", 408.916, 16.660],
-  ["M9", 408.916, 18.660],
-  ["M9", 408.916, 20.660],
-  ["M9", 408.916, 22.660],
-  ["M9", 408.916, 24.660],
-  ["M9", 408.916, 26.660],
-  ["M9", 403.360, 10.660],
-  ["M9", 403.360, 12.660],
-  ["M9", 403.360, 14.660],
-  ["M9", 403.360, 16.660],
-  ["M9", 403.360, 18.660],
-  ["M9", 403.360, 20.660],
-  ["M9", 403.360, 22.660],
-  ["M9", 403.360, 24.660],
-  ["M9", 403.360, 26.660],
-  ["M9", 414.472, 60.660],
-  ["M9", 414.472, 62.660],
-  ["M9", 414.472, 64.660],
-  ["M9", 414.472, 66.660],
-  ["M9", 414.472, 68.660],
-  ["M9", 414.472, 70.660],
-  ["M9", 414.472, 72.660],
-  ["M9", 414.472, 74.660],
-  ["M9", 414.472, 76.660],
-  ["M9", 408.916, 60.660],
-  ["M9", 408.916, 62.660],
-  ["M9", 408.916, 64.660],
-  ["M9", 408.916, 66.660],
-  ["M9", 408.916, 68.660],
-  ["M9", 408.916, 70.660],
-  ["M9", 408.916, 72.660],
-  ["M9", 408.916, 74.660],
-  ["M9", 408.916, 76.660],
-  ["M9", 403.360, 60.660],
-  ["M9", 403.360, 62.660],
-  ["M9", 403.360, 64.660],
-  ["M9", 403.360, 66.660],
-  ["M9", 403.360, 68.660],
-  ["M9", 403.360, 70.660],
-  ["M9", 403.360, 72.660],
-  ["M9", 403.360, 74.660],
-  ["M9", 403.360, 76.660]
+  ["M9", 26.432, 23.160],
+  ["M9", 26.432, 25.160],
+  ["M9", 26.432, 27.160],
+  ["M9", 26.432, 29.160],
+  ["M9", 26.432, 31.160],
+  ["M9", 26.432, 33.160],
+  ["M9", 26.432, 35.160],
+  ["M9", 26.432, 37.160],
+  ["M9", 26.432, 39.160],
+  ["M9", 20.876, 23.160],
+  ["M9", 20.876, 25.160],
+  ["M9", 20.876, 27.160],
+  ["M9", 20.876, 29.160],
+  ["M9", 20.876, 31.160],
+  ["M9", 20.876, 33.160],
+  ["M9", 20.876, 35.160],
+  ["M9", 20.876, 37.160],
+  ["M9", 20.876, 39.160],
+  ["M9", 15.320, 23.160],
+  ["M9", 15.320, 25.160],
+  ["M9", 15.320, 27.160],
+  ["M9", 15.320, 29.160],
+  ["M9", 15.320, 31.160],
+  ["M9", 15.320, 33.160],
+  ["M9", 15.320, 35.160],
+  ["M9", 15.320, 37.160],
+  ["M9", 15.320, 39.160],
+  ["M9", 76.436, 73.160],
+  ["M9", 76.436, 75.160],
+  ["M9", 76.436, 77.160],
+  ["M9", 76.436, 79.160],
+  ["M9", 76.436, 81.160],
+  ["M9", 76.436, 83.160],
+  ["M9", 76.436, 85.160],
+  ["M9", 76.436, 87.160],
+  ["M9", 76.436, 89.160],
+  ["M9", 70.880, 73.160],
+  ["M9", 70.880, 75.160],
+  ["M9", 70.880, 77.160],
+  ["M9", 70.880, 79.160],
+  ["M9", 70.880, 81.160],
+  ["M9", 70.880, 83.160],
+  ["M9", 70.880, 85.160],
+  ["M9", 70.880, 87.160],
+  ["M9", 70.880, 89.160],
+  ["M9", 65.324, 73.160],
+  ["M9", 65.324, 75.160],
+  ["M9", 65.324, 77.160],
+  ["M9", 65.324, 79.160],
+  ["M9", 65.324, 81.160],
+  ["M9", 65.324, 83.160],
+  ["M9", 65.324, 85.160],
+  ["M9", 65.324, 87.160],
+  ["M9", 65.324, 89.160],
+  ["M9", 126.440, 23.160],
+  ["M9", 126.440, 25.160],
+  ["M9", 126.440, 27.160],
+  ["M9", 126.440, 29.160],
+  ["M9", 126.440, 31.160],
+  ["M9", 126.440, 33.160],
+  ["M9", 126.440, 35.160],
+  ["M9", 126.440, 37.160],
+  ["M9", 126.440, 39.160],
+  ["M9", 120.884, 23.160],
+  ["M9", 120.884, 25.160],
+  ["M9", 120.884, 27.160],
+  ["M9", 120.884, 29.160],
+  ["M9", 120.884, 31.160],
+  ["M9", 120.884, 33.160],
+  ["M9", 120.884, 35.160],
+  ["M9", 120.884, 37.160],
+  ["M9", 120.884, 39.160],
+  ["M9", 115.328, 23.160],
+  ["M9", 115.328, 25.160],
+  ["M9", 115.328, 27.160],
+  ["M9", 115.328, 29.160],
+  ["M9", 115.328, 31.160],
+  ["M9", 115.328, 33.160],
+  ["M9", 115.328, 35.160],
+  ["M9", 115.328, 37.160],
+  ["M9", 115.328, 39.160],
+  ["M9", 176.444, 73.160],
+  ["M9", 176.444, 75.160],
+  ["M9", 176.444, 77.160],
+  ["M9", 176.444, 79.160],
+  ["M9", 176.444, 81.160],
+  ["M9", 176.444, 83.160],
+  ["M9", 176.444, 85.160],
+  ["M9", 176.444, 87.160],
+  ["M9", 176.444, 89.160],
+  ["M9", 170.888, 73.160],
+  ["M9", 170.888, 75.160],
+  ["M9", 170.888, 77.160],
+  ["M9", 170.888, 79.160],
+  ["M9", 170.888, 81.160],
+  ["M9", 170.888, 83.160],
+  ["M9", 170.888, 85.160],
+  ["M9", 170.888, 87.160],
+  ["M9", 170.888, 89.160],
+  ["M9", 165.332, 73.160],
+  ["M9", 165.332, 75.160],
+  ["M9", 165.332, 77.160],
+  ["M9", 165.332, 79.160],
+  ["M9", 165.332, 81.160],
+  ["M9", 165.332, 83.160],
+  ["M9", 165.332, 85.160],
+  ["M9", 165.332, 87.160],
+  ["M9", 165.332, 89.160],
+  ["M9", 226.448, 23.160],
+  ["M9", 226.448, 25.160],
+  ["M9", 226.448, 27.160],
+  ["M9", 226.448, 29.160],
+  ["M9", 226.448, 31.160],
+  ["M9", 226.448, 33.160],
+  ["M9", 226.448, 35.160],
+  ["M9", 226.448, 37.160],
+  ["M9", 226.448, 39.160],
+  ["M9", 220.892, 23.160],
+  ["M9", 220.892, 25.160],
+  ["M9", 220.892, 27.160],
+  ["M9", 220.892, 29.160],
+  ["M9", 220.892, 31.160],
+  ["M9", 220.892, 33.160],
+  ["M9", 220.892, 35.160],
+  ["M9", 220.892, 37.160],
+  ["M9", 220.892, 39.160],
+  ["M9", 215.336, 23.160],
+  ["M9", 215.336, 25.160],
+  ["M9", 215.336, 27.160],
+  ["M9", 215.336, 29.160],
+  ["M9", 215.336, 31.160],
+  ["M9", 215.336, 33.160],
+  ["M9", 215.336, 35.160],
+  ["M9", 215.336, 37.160],
+  ["M9", 215.336, 39.160],
+  ["M9", 276.452, 73.160],
+  ["M9", 276.452, 75.160],
+  ["M9", 276.452, 77.160],
+  ["M9", 276.452, 79.160],
+  ["M9", 276.452, 81.160],
+  ["M9", 276.452, 83.160],
+  ["M9", 276.452, 85.160],
+  ["M9", 276.452, 87.160],
+  ["M9", 276.452, 89.160],
+  ["M9", 270.896, 73.160],
+  ["M9", 270.896, 75.160],
+  ["M9", 270.896, 77.160],
+  ["M9", 270.896, 79.160],
+  ["M9", 270.896, 81.160],
+  ["M9", 270.896, 83.160],
+  ["M9", 270.896, 85.160],
+  ["M9", 270.896, 87.160],
+  ["M9", 270.896, 89.160],
+  ["M9", 265.340, 73.160],
+  ["M9", 265.340, 75.160],
+  ["M9", 265.340, 77.160],
+  ["M9", 265.340, 79.160],
+  ["M9", 265.340, 81.160],
+  ["M9", 265.340, 83.160],
+  ["M9", 265.340, 85.160],
+  ["M9", 265.340, 87.160],
+  ["M9", 265.340, 89.160],
+  ["M9", 326.456, 23.160],
+  ["M9", 326.456, 25.160],
+  ["M9", 326.456, 27.160],
+  ["M9", 326.456, 29.160],
+  ["M9", 326.456, 31.160],
+  ["M9", 326.456, 33.160],
+  ["M9", 326.456, 35.160],
+  ["M9", 326.456, 37.160],
+  ["M9", 326.456, 39.160],
+  ["M9", 320.900, 23.160],
+  ["M9", 320.900, 25.160],
+  ["M9", 320.900, 27.160],
+  ["M9", 320.900, 29.160],
+  ["M9", 320.900, 31.160],
+  ["M9", 320.900, 33.160],
+  ["M9", 320.900, 35.160],
+  ["M9", 320.900, 37.160],
+  ["M9", 320.900, 39.160],
+  ["M9", 315.344, 23.160],
+  ["M9", 315.344, 25.160],
+  ["M9", 315.344, 27.160],
+  ["M9", 315.344, 29.160],
+  ["M9", 315.344, 31.160],
+  ["M9", 315.344, 33.160],
+  ["M9", 315.344, 35.160],
+  ["M9", 315.344, 37.160],
+  ["M9", 315.344, 39.160],
+  ["M9", 376.460, 73.160],
+  ["M9", 376.460, 75.160],
+  ["M9", 376.460, 77.160],
+  ["M9", 376.460, 79.160],
+  ["M9", 376.460, 81.160],
+  ["M9", 376.460, 83.160],
+  ["M9", 376.460, 85.160],
+  ["M9", 376.460, 87.160],
+  ["M9", 376.460, 89.160],
+  ["M9", 370.904, 73.160],
+  ["M9", 370.904, 75.160],
+  ["M9", 370.904, 77.160],
+  ["M9", 370.904, 79.160],
+  ["M9", 370.904, 81.160],
+  ["M9", 370.904, 83.160],
+  ["M9", 370.904, 85.160],
+  ["M9", 370.904, 87.160],
+  ["M9", 370.904, 89.160],
+  ["M9", 365.348, 73.160],
+  ["M9", 365.348, 75.160],
+  ["M9", 365.348, 77.160],
+  ["M9", 365.348, 79.160],
+  ["M9", 365.348, 81.160],
+  ["M9", 365.348, 83.160],
+  ["M9", 365.348, 85.160],
+  ["M9", 365.348, 87.160],
+  ["M9", 365.348, 89.160],
+  ["M9", 426.464, 23.160],
+  ["M9", 426.464, 25.160],
+  ["M9", 426.464, 27.160],
+  ["M9", 426.464, 29.160],
+  ["M9", 426.464, 31.160],
+  ["M9", 426.464, 33.160],
+  ["M9", 426.464, 35.160],
+  ["M9", 426.464, 37.160],
+  ["M9", 426.464, 39.160],
+  ["M9", 420.908, 23.160],
+  ["M9", 420.908, 25.160],
+  ["M9", 420.908, 27.160],
+  ["M9", 420.908, 29.160],
+  ["M9", 420.908, 31.160],
+  ["M9", 420.908, 33.160],
+  ["M9", 420.908, 35.160],
+  ["M9", 420.908, 37.160],
+  ["M9", 420.908, 39.160],
+  ["M9", 415.352, 23.160],
+  ["M9", 415.352, 25.160],
+  ["M9", 415.352, 27.160],
+  ["M9", 415.352, 29.160],
+  ["M9", 415.352, 31.160],
+  ["M9", 415.352, 33.160],
+  ["M9", 415.352, 35.160],
+  ["M9", 415.352, 37.160],
+  ["M9", 415.352, 39.160]
 ]
