@@ -19,6 +19,7 @@ source [file join $here zastrugi_dba_boundary.sdc]
 source [file join $here zastrugi_dba_core_ports.sdc]
 source [file join $here zastrugi_dba_fab_ports.sdc]
 source [file join $here zastrugi_dba_crossings.sdc]
+source [file join $here zastrugi_dba_status.sdc]
 source [file join $here zastrugi_dba_resets.sdc]
 
 # Scan ports keep the tester's budget against the test clock, so that none is
