@@ -544,3 +544,48 @@ the release 1.0 sign-off tables, with stagger steps of 340 to 439 ps at SS.
      - The ECO reads the SPEF again after the constraints.
      - ``make eco`` (round reports equal the final report)
 
+
+Findings after release 1.2
+==========================
+
+These came from a reading of release 1.2 against the requirements and the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - After a core reset, FAB_STATUS read 0x2DBA0001 once between
+       0x2DBA0000 and 0x2DBA0003, in two to five of eight resets. The intake
+       raised quiet one cycle after init_done, and the two bits cross into
+       the fabric through separate synchronizers, so the fabric could see
+       core_ready 1 with quiet 0 at the start of the quiet period.
+     - serious
+     - The core changes the pair one bit at a time, at least one cycle apart.
+       A core reset clears init_done at its first edge and sets quiet at the
+       next, quiet stays 1 through the initialization, and it falls only when
+       the quiet period ends. Both crossing paths are bounded by 700 ps, so
+       the fabric sees the changes in the core's order.
+     - ``+test=resets`` (FAB_STATUS on every fab_clk cycle across eight core
+       resets at different phases; fails on the earlier intake)
+   * - The bumps stood on a 25 um step, with VSS bumps 35.4 um from every
+       VDD bump, and the IR analysis was fed under all 36 of them, against a
+       50 um bump pitch in the requirements.
+     - serious
+     - One array of 18 sites on a 50 um pitch, VDD and VSS alternating. M8
+       is laid every 6 um instead of 10 um to carry the current from bumps
+       up to 70 um away, and the M9 straps stand a quarter pitch to either
+       side of the bump columns.
+     - sign-off ir in both power variants, ``make bumps``
+   * - The shift power averaged a 400-cycle shift into chains of 1,034
+       flops, with the functional bring-up at 1.1 GHz in the average, so most
+       flops never saw the checkerboard.
+     - serious
+     - The shift run fills the chains for 1,100 cycles, and the shift
+       variant takes its power over the next 100 cycles alone, in which
+       every scan flop toggles each cycle.
+     - sign-off power and ir of the shift variant

@@ -144,8 +144,10 @@ clear:
 * The crossing handshake sets no length. After a reset each side waits for the
   other side's signal to be low before it starts (the fabric side for the
   acknowledge, the core side for the request). The fabric side learns of a core
-  reset from ``core_ready``, which stays low for the 256-cycle initialization
-  after the release, far longer than the three fabric cycles it needs.
+  reset from ``core_ready``, which stays low for at least 263 ``core_clk``
+  cycles (239 ns) with the 256-cycle initialization. That is longer than one
+  ``fab_clk`` cycle at the lowest fabric frequency of 5 MHz (200 ns), so the
+  fabric synchronizer samples it low at least once.
 
 One edge for the flops and two for the unreset synchronizers need 3 of the 7
 asserted edges, which leaves 4 edges of margin for a pin held low exactly 8
@@ -1054,33 +1056,43 @@ Power grid and IR drop
 ======================
 
 The grid has M1 and M2 rails, M5 vertical straps on a 2.7 um pitch, M6
-horizontal straps on a 5.4 um pitch, M7 vertical strap pairs under every M9
-pair, an M8 mesh of 2.0 um straps on a 10 um pitch, and an M9 mesh of 1.76 um
-straps, nine of each net per bump pitch (every 5.56 um). The M5 pitch is
-half the platform's, because the drop gathers between the rails and M6. Over
-every SRAM, M5 straps of a grid of their own cross the macro's horizontal M4
-supply stripes. The SRAMs draw their current through the M6 and M7 crossings
-over them. With M6 every 10.8 um the timeline SRAMs sat 3.4% low, and with one
-M7 pair in 20 um 5.5% low, which set the M6 pitch and the M7 pairs. The M7
-pairs, 0.544 um wide, leave about 89% of M7 to signals. No signal routes above
-M7, so M8 takes the widest straps that the layer allows. M9 is thin (0.4 ohm a
-square) and each SRAM row draws one rail from bumps 20 to 30 um away, so M9 is
-dense enough that each 16 um pad covers three straps of its net.
+horizontal straps on a 5.4 um pitch, M7 vertical strap pairs on a 10 um pitch,
+an M8 mesh of 2.0 um straps on a 6 um pitch, and an M9 mesh of 1.76 um straps
+on a 5.56 um pitch, nine of each net per bump pitch. From M7 up, each VSS strap
+lies half a pitch from a VDD strap. The M5 pitch is half the
+platform's, because the drop gathers between the rails and M6. Over every SRAM,
+M5 straps of a grid of their own cross the macro's horizontal M4 supply
+stripes. The SRAMs draw their current through the M6 and M7 crossings over
+them. With M6 every 10.8 um the timeline SRAMs sat 3.4% low, and with one M7
+pair in 20 um 5.5% low, which set the M6 pitch and the M7 pairs. The M7 pairs,
+0.544 um wide, leave about 89% of M7 to signals. No signal routes above M7, so
+M8 and M9 are as dense as the rules allow. M8 takes the widest straps that the
+layer allows (2.0 um) at the 1.0 um spacing of wide metal, and M9 the widest
+that this spacing leaves at nine straps of each net per bump pitch. M8 and M9
+are thin (0.4 ohm a square), and a bump of each net stands only every 70 um,
+so the timeline SRAMs in the die's corners draw their current across M8 from
+bumps 40 to 70 um away. With M8 every 10 um they sat 2.5% (VDD) and 2.8% (VSS)
+low, and with M8 every 6 um 2.1% and 2.0%.
 
-VDD and VSS bumps each lie on a 50 um pitch, offset from each other by 25 um in
-x and y, in an array centred on the die with every 16 um pad inside it, so 9 by
-2 bumps of each rail fall on the block. The M7 and M8 straps repeat every 10 um in the phase of the bumps, with each
-VDD strap 5 um from a VSS strap, so every bump lies on M8 and M9 straps of its
-own net. The IR analysis feeds the grid at M9 points on the three straps under
-each bump's pad. M8 and M9 are given
-resistance values from the extraction rules, because the platform gives them
-none.
+The bumps stand in one array of sites on a 50 um pitch, centred on the die with
+every 16 um pad inside it, so 9 by 2 sites fall on the block. VDD and VSS
+alternate like a checkerboard (VDD where the column and row numbers add up to
+an odd number), so no two bumps stand closer than 50 um, and each rail has 9
+bumps. Every column holds bumps of both nets, so the M9 straps are placed a
+quarter of their pitch to either side of the bump columns, VDD on one side and
+VSS on the other, and each pad covers three straps of each net. The IR
+analysis feeds the grid at points 2 um apart along those three straps under
+each pad of the net. M8 and M9 are given resistance values from the extraction
+rules, because the platform gives them none.
 
 The requirement allows 3% static drop per rail at 1.25 times peak power. Static
 drop scales with current, so at the measured power the bar is 3 / 1.25 = 2.4%.
 The functional analysis takes its power from the full-load window of the
 testbench's workload run, in which every LLID reports, with 1.5 mW for each
 128x64 and 3.0 mW for each 256x128 SRAM (48 mW in all). The shift analysis
-takes the shift run, in which a checkerboard pattern toggles every scan flop in
-each 5 ns cycle, with 0.1 mW for each SRAM. Both are variants of one sign-off
-configuration and must both pass, and both IR maps are hand-off views.
+takes the shift run after the checkerboard has passed through the longest
+chain: the run shifts 1,100 cycles to fill the chains and then a window of 100
+cycles at the 5 ns shift clock, in which every scan flop toggles each cycle.
+The power is taken over that window alone, with 0.1 mW for each SRAM. Both
+are variants of one sign-off configuration and must both pass, and both IR
+maps are hand-off views.
