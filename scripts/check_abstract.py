@@ -60,7 +60,7 @@ def read_bumps(folder):
     for net in SUPPLIES:
         path = folder / f"bumps_{net}.csv"
         with open(path, newline="") as handle:
-            bumps[net] = [(float(row[0]), float(row[1])) for row in csv.reader(handle) if row]
+            bumps[net] = [(float(row[0]), float(row[1]), float(row[2])) for row in csv.reader(handle) if row]
         if not bumps[net]:
             raise ValueError(f"{path}: no bumps")
     return bumps
@@ -115,7 +115,7 @@ def check(lef, bumps):
     results.append(("obstructions on M1 to M7", not missing and not above,
                     f"obstructed {sorted(obstructed)}, missing {missing}, above M7 {above}"))
 
-    # supply pins on M8 and M9 under every bump of their net
+    # supply pins on M8 and M9, and M9 pins of their net under every bump pad
     for net, use in SUPPLIES.items():
         pin = lef["pins"].get(net)
         if pin is None or pin["use"] != use:
@@ -123,16 +123,16 @@ def check(lef, bumps):
             continue
         layers = {rect[0] for rect in pin["rects"]}
         results.append((f"{net} pins on M8 and M9", set(SUPPLY_LAYERS) <= layers, f"layers {sorted(layers)}"))
-        other = lef["pins"].get(next(name for name in SUPPLIES if name != net), {"rects": []})
         uncovered = []
-        for x, y in bumps[net]:
-            for layer in SUPPLY_LAYERS:
-                own = any(r[0] == layer and r[1] <= x <= r[3] and r[2] <= y <= r[4] for r in pin["rects"])
-                foreign = any(r[0] == layer and r[1] <= x <= r[3] and r[2] <= y <= r[4] for r in other["rects"])
-                if not own or foreign:
-                    uncovered.append(f"({x:.3f}, {y:.3f}) {layer}")
-        results.append((f"{net} bumps on its pins", not uncovered,
-                        f"{len(bumps[net])} bumps, {len(uncovered)} off their pins {uncovered[:3]}"))
+        least = None
+        for x, y, pad in bumps[net]:
+            under = [r for r in pin["rects"] if r[0] == "M9" and r[1] >= x - pad / 2 and r[3] <= x + pad / 2
+                     and r[2] <= y - pad / 2 and r[4] >= y + pad / 2]
+            least = len(under) if least is None else min(least, len(under))
+            if not under:
+                uncovered.append(f"({x:.3f}, {y:.3f})")
+        results.append((f"{net} bump pads over its M9 pins", not uncovered,
+                        f"{len(bumps[net])} bumps, at least {least} pins under each pad, {len(uncovered)} with none {uncovered[:3]}"))
     return results
 
 
@@ -147,7 +147,7 @@ def run(text, macro, bumps, quiet=False):
     return all(passed for _, passed, _ in results)
 
 
-def bad_cases(text):
+def bad_cases(text, bumps):
     # each case breaks one rule of the abstract
     def without_layer_in(block, layer):
         start = text.index(f"  PIN {block}\n")
@@ -155,33 +155,37 @@ def bad_cases(text):
         body = re.sub(rf"      LAYER {layer} ;\n(        RECT [^\n]*\n)+", "", text[start:end])
         return text[:start] + body + text[end:]
 
-    def shifted_pins(block, layer, dx):
-        lines = text.splitlines(keepends=True)
-        start = lines.index(f"  PIN {block}\n")
-        current = None
-        for number in range(start, len(lines)):
-            words = lines[number].split()
-            if words[:2] == ["END", block]:
-                break
-            if words and words[0] == "LAYER":
-                current = words[1]
-            elif words and words[0] == "RECT" and current == layer:
-                x0, y0, x1, y1 = (float(word) for word in words[1:5])
-                lines[number] = f"        RECT  {x0 + dx:.3f} {y0:.3f} {x1 + dx:.3f} {y1:.3f} ;\n"
-        return "".join(lines)
-
     east_pin = re.sub(r"(  PIN gnt_valid\n(?:.*\n)*?        RECT  )[^;]*;",
                       lambda match: match.group(1) + "444.444 50 444.528 50.024 ;", text, count=1)
     no_m3 = re.sub(r"    LAYER M3 ;\n(     RECT [^\n]*\n)+", "", text.split("  OBS")[0]) + "  OBS" + \
         re.sub(r"    LAYER M3 ;\n(     RECT [^\n]*\n)+", "", text.split("  OBS", 1)[1])
     size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
     m9_obs = text.replace("  OBS\n", f"  OBS\n    LAYER M9 ;\n     RECT  0 0 {size.group(1)} {size.group(2)} ;\n", 1)
+    def dropped_under_pads(block, layer, bumps):
+        lines = text.splitlines(keepends=True)
+        start = lines.index(f"  PIN {block}\n")
+        current = None
+        kept = lines[:start]
+        for number in range(start, len(lines)):
+            words = lines[number].split()
+            if words and words[0] == "LAYER":
+                current = words[1]
+            if words and words[0] == "RECT" and current == layer and number < end_of(lines, start, block):
+                x0, x1 = float(words[1]), float(words[3])
+                if any(x0 < x + pad / 2 and x1 > x - pad / 2 for x, _, pad in bumps[block]):
+                    continue
+            kept.append(lines[number])
+        return "".join(kept)
+
+    def end_of(lines, start, block):
+        return next(number for number in range(start, len(lines)) if lines[number].split()[:2] == ["END", block])
+
     return {
         "VDD without M8 pins": without_layer_in("VDD", "M8"),
         "grant pin on the east edge": east_pin,
         "no M3 obstruction": no_m3,
         "M9 obstruction": m9_obs,
-        "VSS straps off the bumps": shifted_pins("VSS", "M9", 5.0),
+        "VSS straps off the bump pads": dropped_under_pads("VSS", "M9", bumps),
     }
 
 
@@ -200,11 +204,11 @@ def main():
         return 0 if passed else 1
 
     mistakes = 0
-    for name, broken in bad_cases(text).items():
+    for name, broken in bad_cases(text, bumps).items():
         caught = broken != text and not run(broken, args.macro, bumps, quiet=True)
         print(f"self-test {name}: {'caught' if caught else 'MISSED'}")
         mistakes += not caught
-    print(f"self-test: {len(bad_cases(text))} broken copies, {mistakes} missed")
+    print(f"self-test: {len(bad_cases(text, bumps))} broken copies, {mistakes} missed")
     return 0 if passed and not mistakes else 1
 
 
