@@ -457,17 +457,18 @@ routed ECO, and from the gate-level simulations of the final netlist.
      - The round reads its constraints again after the balance, and reports
        slack once more on the routed tree.
      - sign-off slack (setup in func at SS)
-   * - Group 2's skew (31.7 ps) and the spread of the group means (14.6 ps)
-       stay over the plan's bars on release 1.2. Its earliest leaves are
+   * - Group 2's skew stays over the plan's bar (31.7 ps on releases 1.2 and
+       1.3), and so did the spread of the group means on release 1.2
+       (14.6 ps; 8.0 ps on release 1.3). Its earliest leaves are
        clock gates that drive one to three registers, and these launch the
        timeline's critical paths, on which hold repair has also put 50 to
        163 ps of hold cells.
      - minor
-     - None in release 1.2. Swapping the early clock cells from LVT to RVT,
+     - None. On release 1.2, swapping the early clock cells from LVT to RVT,
        which needs no new routing, closed the skew but cost setup 0.8 to
        12.0 ps a cell, and the flow has no setup margin to give (run record
        "Closure: clock trim by threshold voltage").
-     - ``make check-layout`` (rows ``layout_skew``, ``layout_roots``)
+     - ``make check-layout`` (row ``layout_skew``)
    * - The shift simulation's 14-bit code gives 16,383 distinct codes, fewer
        than the 16,534 chained flops of the bonded-search netlist, so two
        flops could not be told apart.
