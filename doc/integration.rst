@@ -14,13 +14,12 @@ abstract, SS and FF timing models, netlists, SPEF and the constraints of each
 mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
-Release 1.2 (commit 167f6e7) is signed off: its whole sign-off reads
-SIGNOFF PASS with the release bars in both power variants, func and shift,
-and ``make signoff`` from a clean checkout rebuilds the same layout and
-passes as well. The README lists what stays open against the plan's own targets. Figures
-marked as release 1.2 come from those runs, the functional run with
-``--record`` and the project's checks of its layout, as the run record
-"Release 1.2" gives them.
+Release 1.3 (commit 3096b68, layout b45) passes the whole functional
+sign-off with the release bars (SIGNOFF PASS). In the shift variant its power
+and IR pass, and its whole run has not been made. The README
+lists what stays open against the plan's own targets. Figures marked as
+release 1.3 come from its sign-off runs and the project's checks of its
+layout, as the run record "Release 1.3" gives them.
 
 Pins and budgets
 ================
@@ -331,66 +330,97 @@ capture has over 3 ns of setup slack, so they need no timing mode of their own.
 
 The step is meant to be about 250 ps at the typical corner, within 20%. The
 table gives the step between the mean test clock arrivals of neighbouring
-groups on the layout of release 1.2 (``make clock-corners`` on b31, run record
-"Closure: repeaters on the long nets, and port budgets on the balanced tree"). The balance buffers
-ahead of the group roots take the steps closer together than the lines alone.
-At TT the steps lie within 8% of 250 ps.
+groups on the layout of release 1.3 (``make clock-corners`` on b45, run record
+"Release 1.3"). The balance buffers ahead of the group roots take the steps
+closer together than the lines alone. At TT the steps lie within 8% of
+250 ps.
 
-.. list-table:: Stagger step between groups, release 1.2 layout
+.. list-table:: Stagger step between groups, release 1.3 layout
    :header-rows: 1
    :widths: 30 70
 
    * - Corner
      - Step (ps), groups 0-1, 1-2, 2-3
    * - SS
-     - 359, 338, 363
+     - 346, 348, 362
    * - TT
-     - 237, 229, 241
+     - 230, 234, 244
    * - FF
-     - 170, 170, 174
+     - 167, 172, 180
 
 Power and bumps
 ===============
 
 The supplies are ``VDD`` and ``VSS``. The LEF abstract has a pin of its net on
-every M8 and M9 strap. The grid below them has M1 and M2 rails, M5 straps on a
-2.7 um pitch, M6 straps on a 5.4 um pitch, M7 strap pairs under every M9 pair,
-and M8 and M9 meshes of 2.0 um straps on a 10 um pitch, with each VDD strap
-5 um from a VSS strap. The M5 grid also crosses each SRAM's M4 supply
-stripes. Signals use M1 to M7 only.
-
-The grid is laid out for the bumps below, and the straps are placed in their
-phase, so every bump lies on M8 and M9 straps of its own net. Each rail has its
-bumps on a 50 um pitch, the VDD array offset from the VSS array by 25 um in x
-and y, and the whole array is centred on the die. If the chip's bump map puts
-the block's bumps elsewhere, the grid must be built again for it, and the IR
-figures below no longer apply.
+every M8 and M9 strap. Signals use M1 to M7 only. The grid is built as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 36 12 14
+   :widths: 12 18 18 52
+
+   * - Layer
+     - Strap width (um)
+     - Pitch (um)
+     - Placement
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the cell row edges, VDD and VSS alternating
+   * - M5
+     - 0.12
+     - 2.7
+     - vertical, VSS 0.072 um beside VDD; a grid of its own also crosses each
+       SRAM's M4 supply stripes
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal, VSS 0.096 um beside VDD
+   * - M7
+     - 0.544
+     - 10
+     - vertical, VSS 5 um from VDD, VDD centred at x = 4.492 + 10i
+   * - M8
+     - 2.0
+     - 6
+     - horizontal, VSS 3 um from VDD, VDD centred at y = 2.66 + 6j
+   * - M9
+     - 1.76
+     - 5.556
+     - vertical, nine of each net per bump pitch, VDD 1.389 um east and VSS
+       1.389 um west of each bump column
+
+The pitch is that of each net. The grid is laid out for the bump array below.
+Its 18 sites stand on a 50 um pitch, centred on the die with every 16 um pad
+inside it, and VDD and VSS alternate like a checkerboard, so no two bumps
+stand closer than 50 um. Each pad covers three M9 straps of each net. If the
+chip's bump map puts the block's bumps elsewhere, the grid must be built again
+for it, and the IR figures below no longer apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 40 10 12
 
    * - Net
      - Pad (um)
      - Pitch (um)
-     - Bump centres (um)
+     - Bump centres (um), x = 22.264 + 50i, y = 31.16 + 50j
      - Array
      - Bumps
    * - VSS
      - 16
      - 50
-     - x = 9.764 + 50i, y = 18.66 + 50j
+     - i + j even (i = 0 to 8, j = 0 to 1)
      - 9 x 2
-     - 18
+     - 9
    * - VDD
      - 16
      - 50
-     - x = 34.764 + 50i, y = 43.66 + 50j
+     - i + j odd
      - 9 x 2
-     - 18
+     - 9
 
-The IR analysis feeds the grid at points 2 um apart along the M9 strap under
-each pad. The block's static drop is measured from those points, so it adds
+The IR analysis feeds the grid at points 2 um apart along the three M9 straps
+of its net under each pad. The block's static drop is measured from those points, so it adds
 to the drop that the chip's package, bumps and redistribution take before
 them. The block's limit is 3% of the supply on each rail at 1.25 times peak
 power, which is 2.4% at the power of its full-load workload, because static
@@ -398,7 +428,7 @@ drop scales with current. Your chip drop budget must leave that 3% for the
 block. Its measured drop at 1.25 times peak power is the share of the chip's
 budget that the block takes.
 
-.. list-table:: Static IR drop, release 1.2 (estimates, see below)
+.. list-table:: Static IR drop, release 1.3 (estimates, see below)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -407,28 +437,29 @@ budget that the block takes.
      - At 1.25 x power
      - Share of the 3% limit
    * - func, VDD
-     - 14.3 mV, 2.04%
-     - 2.55%
-     - 85%
+     - 14.6 mV, 2.09%
+     - 2.61%
+     - 87%
    * - func, VSS
-     - 11.6 mV, 1.66%
-     - 2.08%
-     - 69%
-   * - shift, VDD (62.4 mW)
-     - 4.56 mV, 0.65%
-     - 0.81%
-     - 27%
-   * - shift, VSS (62.4 mW)
-     - 3.72 mV, 0.53%
-     - 0.66%
-     - 22%
+     - 13.9 mV, 1.99%
+     - 2.49%
+     - 83%
+   * - shift, VDD (34.0 mW)
+     - 2.38 mV, 0.34%
+     - 0.43%
+     - 14%
+   * - shift, VSS (34.0 mW)
+     - 2.36 mV, 0.34%
+     - 0.42%
+     - 14%
 
 The functional power is that of the full-load window of the testbench's
-workload run, and the shift power that of a checkerboard that toggles all
-scan flops each cycle. Both variants pass their 2.4% bar on the release 1.2 layout. The worst
-points lie at timeline SRAM bank 3 of channel 1 (VDD) and bank 7 of channel 0
-(VSS), in both variants. The drop maps of both variants are part of
-the hand-off (``ir_*.csv`` and ``ir_*.png``).
+workload run. The shift power is that of the 100 shift cycles after the
+checkerboard has filled every chain, in which every scan flop toggles each
+5 ns cycle, and so it is the current of a tester shifting at 200 MHz. Both
+variants pass their 2.4% bar on the release 1.3 layout. The worst functional points lie at timeline SRAM bank 7 of channel 1 (VDD) and of channel 0 (VSS), in the east corners of the die, and the worst shift points at cells on the west edge. The drop
+maps of both variants are part of the hand-off (``ir_*.csv`` and
+``ir_*.png``).
 
 SRAM models
 ===========

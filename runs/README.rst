@@ -305,6 +305,25 @@ the fix.
      - n/a
      - `closure-clock-trim.rst`_
 
+   * - b40 to b43, bumps on a 50 um pitch (b40 sign-off ir failed)
+     - routed, ECO, flow extraction
+     - +11.4, -17.1, +16.6, +19.2
+     - 0, -0.02, 0, 0
+     - +23.1 / +15.0 (b40), +23.7 / +14.8 (b43)
+     - 19 (b43)
+     - 0 (b43)
+     - 14,938 (b43)
+     - `grid-50um-bumps.rst`_
+   * - 3096b68 (b45, rebuilt as b47), release 1.3
+     - routed, ECO, sign-off extraction
+     - +23.4
+     - 0
+     - +38.5 / +14.2 (func), +14.2 (shift FF), +8.8 (capture FF)
+     - 19
+     - 0
+     - 14,938
+     - `release-1.3.rst`_
+
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
 .. _first-placement.rst: first-placement.rst
@@ -328,3 +347,5 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _release-1.2.rst: release-1.2.rst
 .. _closure-clock-trim.rst: closure-clock-trim.rst
 .. _make-signoff-1.2.rst: make-signoff-1.2.rst
+.. _grid-50um-bumps.rst: grid-50um-bumps.rst
+.. _release-1.3.rst: release-1.3.rst
