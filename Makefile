@@ -230,7 +230,17 @@ function:
 	  -j $(THREADS) --out $(BUILD)/signoff/function
 
 CI_LAYOUT_STEPS = xcheck check-floorplan bumps early ci-flow check-layout scan-offsets equiv
-ci: function $(CI_LAYOUT_STEPS)
+
+# run the partial sign-off beside the layout steps
+# The two share no file, and each takes about 20 minutes at four threads. The layout steps
+# stay in order, since equiv reads the final netlist without depending on it.
+ci:
+	( $(MAKE) --no-print-directory -j 1 function 2>&1 | sed -u 's/^/function: /'; exit $${PIPESTATUS[0]} ) & \
+	function_pid=$$!; \
+	$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT_STEPS); layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	echo "ci: layout steps exit $$layout_status, partial sign-off exit $$function_status"; \
+	test $$layout_status -eq 0 && test $$function_status -eq 0
 	@echo "ci: all steps passed"
 
 # the whole level from a clean checkout: layout to GDS with the ECO, the project's own checks,
