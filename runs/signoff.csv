@@ -29,10 +29,10 @@ zastrugi_dba-shift,bench_sweep_cycles,128
 zastrugi_dba-shift,cell_area_um2,14938.3
 zastrugi_dba-shift,core_area_um2,47542.5
 zastrugi_dba-shift,die_area_um2,49929.4
-zastrugi_dba-shift,excepted_endpoints,17361
+zastrugi_dba-shift,excepted_endpoints,17363
 zastrugi_dba-shift,exceptions,19
 zastrugi_dba-shift,hold_slack_ns,0.008802
-zastrugi_dba-shift,max_delays_ns,3.409
+zastrugi_dba-shift,max_delays_ns,4.109
 zastrugi_dba-shift,period_ns,0.909
 zastrugi_dba-shift,power_mw,33.9971
 zastrugi_dba-shift,setup_slack_ns,0.023383
