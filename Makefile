@@ -249,14 +249,22 @@ ci:
 # SIGNOFF_FLAGS passes options to both runs: --record writes their figures to runs/signoff.csv, and
 # --release, in a run of its own after that, compares them with the record and fails on open items
 SIGNOFF_FLAGS ?=
-# Both variants run whatever the first one gives; the target fails if either does. CI's
-# partial sign-off run is left out, since both whole runs hold its checks.
-signoff: $(CI_LAYOUT_STEPS) clock-corners shift-sim capture-sim hold-classes handoff
+# The two variants and the shift and capture simulations run side by side on about 12 cores,
+# and the target fails if any of them does. CI's partial sign-off run is left
+# out, since both whole runs hold its checks.
+signoff: $(CI_LAYOUT_STEPS) clock-corners hold-classes handoff
 	cd $(PROJECT_DIR) && status=0; \
+	( $(MAKE) --no-print-directory -j 1 shift-sim capture-sim 2>&1 | sed -u 's/^/simulations: /'; \
+	  exit $${PIPESTATUS[0]} ) & simulations_pid=$$!; \
 	for variant in func shift; do \
-	  signoff run signoff/$(DESIGN_NAME).toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/$(DESIGN_NAME)-$$variant || status=1; \
-	done; exit $$status
+	  ( signoff run signoff/$(DESIGN_NAME).toml -D variant=$$variant -j $(THREADS) $(SIGNOFF_FLAGS) \
+	      --out $(BUILD)/signoff/$(DESIGN_NAME)-$$variant 2>&1 | sed -u "s/^/$$variant: /"; \
+	    exit $${PIPESTATUS[0]} ) & eval "$${variant}_pid=$$!"; \
+	done; \
+	wait $$simulations_pid || { echo "signoff: shift or capture simulation failed"; status=1; }; \
+	wait $$func_pid || { echo "signoff: func variant failed"; status=1; }; \
+	wait $$shift_pid || { echo "signoff: shift variant failed"; status=1; }; \
+	exit $$status
 
 # one step of the layout flow on the saved databases, without the stage checks
 # (for restarting a step by hand, e.g. make step-do-finish)
