@@ -5,14 +5,17 @@ Release 1.3 is the layout of commit 3096b68, built as b45 by ``make final``
 in the working tree at 4 threads and rebuilt from the same synthesis netlist
 as b47 with the same database, DEF, netlist, constraints and scan chains byte
 for byte (the GDS equal without its date fields). Later commits change
-documents, records, the pending list and the committed hand-off maps only.
+documents, records, the pending list, the committed hand-off maps and the
+order of CI's steps only. CI's steps from a clean checkout of a34da47, from
+synthesis on, built the same final database, DEF, netlist and constraints
+byte for byte, and the same GDS without its date fields.
 The grid and the layouts before it are in the run record "Power grid: bumps
 on a 50 um pitch".
 
-Verdict: the whole functional sign-off reads **SIGNOFF PASS** with the
-release bars (``--release``) on this layout (29 passed; excerpt
-``runs/signoff-func-release-1.3.txt``). The shift variant's power and IR pass;
-its whole ``--release`` run was not made (see Not run or open).
+Verdict: the whole sign-off reads **SIGNOFF PASS** with the release bars
+(``--release``) on this layout in both power variants (29 passed in each;
+excerpts ``runs/signoff-func-release-1.3.txt`` and
+``runs/signoff-shift-release-1.3.txt``).
 
 Changes
 -------
@@ -111,6 +114,28 @@ Runs
        branches, mutants 93.3% (control 95%), gate-level simulation 24 of
        24, DRC 3 of 3, LVS 7 of 7, electrical 19 of 19 (worst slew 0.266 ns
        at SS), clocks 15 of 15, IR VDD 2.09% and VSS 1.99% at 171.77 mW
+   * - sign-off, shift, ``--only exceptions,constrained --record`` on b45
+       (commit 548ffc8)
+     - 6,280 s
+     - exceptions (3 of 3) and constrained (26 of 26) pass; 4.109 ns of max
+       delays and 17,363 excepted endpoints written for shift in place of the
+       rows of the run with the dropped bound (3.409 ns, 17,361), commit
+       a891d9b
+   * - sign-off, shift, whole, ``--release`` on b45 (files of 548ffc8, the
+       record of a891d9b), beside the record run above and, for half an
+       hour, the CI run below
+     - 7,394 s
+     - **SIGNOFF PASS** with the release bars, 29 passed (record 22 of 22
+       within 2%); not applicable: frozen, antenna, rebuilt, levels, faults.
+       Power 34.00 mW over the shift window, IR 2 of 2, slack 48 of 48,
+       clocks 15 of 15, gate-level simulation 24 of 24, DRC 3 of 3, LVS 7 of
+       7, mutants 93.3% with the same three survivors as func
+   * - ``make ci`` from a clean checkout of a34da47 (partial sign-off beside
+       the layout steps), beside the two shift runs above
+     - 1,723 s
+     - all steps pass; the partial sign-off took about 12 minutes and the
+       layout steps the rest; final database, DEF, netlist and constraints
+       equal to b45's byte for byte, GDS equal without its dates
 
 Figures
 -------
@@ -150,16 +175,8 @@ Figures
 Not run or open
 ---------------
 
-The shift variant's whole sign-off with ``--release`` was not run on b45: a
-whole run takes about 2.5 hours, one runs at a time, and the first functional
-attempt was lost to the out-of-memory handler. Of its checks, only power and
-ir differ from the functional variant's, and those passed in the shift run
-above. Its record rows are b45's except exceptions, excepted endpoints, timed
-endpoints and max delays, which came from the run in which the status bound
-was dropped (max delays 3.409 ns against 4.109 ns): run ``--only
-exceptions,constrained --record`` in the shift variant before its
-``--release`` run. ``make signoff`` from a clean checkout was not run on
-release 1.3. The clock insertion and the group 2 skew stay open against the
-plan's targets, and the equivalence link's check of the check stays open
+``make signoff`` from a clean checkout was not run on release 1.3 (about five
+and a half hours). The clock insertion and the group 2 skew stay open against
+the plan's targets, and the equivalence link's check of the check stays open
 (``signoff/pending``). The flow's routed setup at SS (+19.2 ps) misses its
 +20 ps goal by 0.8 ps.
