@@ -15,7 +15,8 @@ mode, which ``make handoff`` builds as described in the guide Hand-off views
 of zastrugi_dba.
 
 Release 1.3 (commit 3096b68, layout b45) passes the whole sign-off with the
-release bars (SIGNOFF PASS) in the functional and in the shift variant. The README
+release bars (SIGNOFF PASS) in the functional and in the shift variant, also
+when ``make signoff`` rebuilds it from a clean checkout. The README
 lists what stays open against the plan's own targets. Figures marked as
 release 1.3 come from its sign-off runs and the project's checks of its
 layout, as the run record "Release 1.3" gives them.

@@ -323,6 +323,15 @@ the fix.
      - 0
      - 14,938
      - `release-1.3.rst`_
+   * - e856c73, ``make signoff`` from a clean checkout (release 1.3)
+     - routed, ECO, sign-off extraction
+     - +23.4
+     - 0
+     - +38.5 / +14.2 (func), +14.2 (shift FF), +8.8 (capture FF)
+     - 19
+     - 0
+     - 14,938
+     - `make-signoff-1.3.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -349,3 +358,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _make-signoff-1.2.rst: make-signoff-1.2.rst
 .. _grid-50um-bumps.rst: grid-50um-bumps.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _make-signoff-1.3.rst: make-signoff-1.3.rst

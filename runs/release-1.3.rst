@@ -175,8 +175,8 @@ Figures
 Not run or open
 ---------------
 
-``make signoff`` from a clean checkout was not run on release 1.3 (about five
-and a half hours). The clock insertion and the group 2 skew stay open against
+``make signoff`` from a clean checkout passed afterwards (run record "Release
+1.3: make signoff from a clean checkout"). The clock insertion and the group 2 skew stay open against
 the plan's targets, and the equivalence link's check of the check stays open
 (``signoff/pending``). The flow's routed setup at SS (+19.2 ps) misses its
 +20 ps goal by 0.8 ps.
