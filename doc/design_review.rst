@@ -590,3 +590,31 @@ interface specification.
        variant takes its power over the next 100 cycles alone, in which
        every scan flop toggles each cycle.
      - sign-off power and ir of the shift variant
+
+Findings after release 1.3
+==========================
+
+This came from a simulation of the crossing at fabric clock periods between
+2.5 and 200 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With ``fab_clk`` at 5 MHz, a word write to LEAD with ``core_rst_n``
+       low for 8 cycles just after its address phase ended with ERROR, yet
+       LEAD read 0x00000900 after the reset. The fabric can start a transfer
+       on the earlier ``core_ready`` for up to two ``fab_clk`` cycles after
+       it falls, so at 200 ns the request reached the core after its
+       initialization had ended, and the core performed it.
+     - serious
+     - No design change. The lowest ``fab_clk`` frequency is 10 MHz, since
+       two fabric periods and the core's request synchronizer must stay
+       within the 239 ns for which ``core_ready`` is low (design
+       specification, Minimum reset length).
+     - run record "Crossing: the lowest fabric clock frequency" (every case
+       right at 118 ns and shorter periods, misses at 120 ns and longer)

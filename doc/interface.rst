@@ -55,7 +55,7 @@ delay.
      - 1
      -
      -
-     - fabric clock, 5 to 400 MHz, asynchronous to ``core_clk``
+     - fabric clock, 10 to 400 MHz, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -541,9 +541,14 @@ three ``fab_clk`` cycles after the core changes a bit. A core reset clears core_
 quiet period can therefore give one read of 0x2DBA0000 between the two
 changes. The core never changes both bits in one cycle, so no other value is
 read. The fabric side learns of a core reset only from core_ready, which stays
-0 for at least 263 ``core_clk`` cycles (239 ns). The lowest ``fab_clk``
-frequency keeps its period (200 ns) shorter than that, so the fabric always
-sees the reset and ends a crossing transfer that the reset interrupted.
+0 for at least 263 ``core_clk`` cycles (239 ns). Because core_ready passes a
+two-stage synchronizer, the fabric can still start a crossing transfer on the
+earlier value 1 for up to two ``fab_clk`` cycles after the reset, and the
+core's request synchronizer adds up to three ``core_clk`` cycles. At the
+lowest ``fab_clk`` frequency (10 MHz, period 100 ns) such a transfer reaches
+the core at most 203 ns after core_ready falls, while the core still
+initializes, and it ends with ERROR. The fabric therefore always sees the
+reset and ends a crossing transfer that the reset interrupted.
 
 During a fabric reset the AHB master is expected to be in reset too. A transfer
 presented then is ignored. A write has no effect, and the read data is not

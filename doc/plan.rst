@@ -145,9 +145,15 @@ clear:
   other side's signal to be low before it starts (the fabric side for the
   acknowledge, the core side for the request). The fabric side learns of a core
   reset from ``core_ready``, which stays low for at least 263 ``core_clk``
-  cycles (239 ns) with the 256-cycle initialization. That is longer than one
-  ``fab_clk`` cycle at the lowest fabric frequency of 5 MHz (200 ns), so the
-  fabric synchronizer samples it low at least once.
+  cycles (239 ns) with the 256-cycle initialization. The fabric acts on it
+  through a two-stage synchronizer, so it can start a transfer on the earlier
+  1 for up to two ``fab_clk`` cycles after ``core_ready`` falls, and the
+  core's request synchronizer takes up to three ``core_clk`` cycles (2.7 ns)
+  more. Such a transfer must reach the core while ``core_ready`` is still low,
+  where the core answers it with ERROR, so two ``fab_clk`` periods must stay
+  under 236 ns (a period of at most 118 ns). The lowest fabric frequency of
+  10 MHz (100 ns) leaves 36 ns of margin, and the fabric synchronizer samples
+  ``core_ready`` low at least once.
 
 One edge for the flops and two for the unreset synchronizers need 3 of the 7
 asserted edges, which leaves 4 edges of margin for a pin held low exactly 8

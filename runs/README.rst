@@ -332,6 +332,15 @@ the fix.
      - 0
      - 14,938
      - `make-signoff-1.3.rst`_
+   * - 19ef1f2, a core reset in a crossing write at fabric periods of 2.5 to 200 ns
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `fab-clock-lowest.rst`_
 
 Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 
@@ -359,3 +368,4 @@ Cell counts by unit and the choice of SEARCH_LANES are in `cell_counts.rst`_.
 .. _grid-50um-bumps.rst: grid-50um-bumps.rst
 .. _release-1.3.rst: release-1.3.rst
 .. _make-signoff-1.3.rst: make-signoff-1.3.rst
+.. _fab-clock-lowest.rst: fab-clock-lowest.rst
